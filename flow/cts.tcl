@@ -57,7 +57,6 @@ proc feeding_registers {inst clock_pin} {
 }
 
 set sram_clocks {}
-set sram_leaves {}
 foreach inst [$block getInsts] {
     if {![string match fake* [[$inst getMaster] getName]]} {
         continue
@@ -93,9 +92,15 @@ clock_tree_synthesis \
     -sink_clustering_max_diameter 30 \
     -repair_clock_nets
 
-# Each SRAM clock pin joins the nearest of the leaf nets that clock its
-# input registers, so that it sees their latency with little added wire. A
-# pin without registers goes back to its own net.
+# Each SRAM clock pin gets a buffer of its own beside the pin, driven from
+# the net above the nearest leaf that clocks its input registers. The pin
+# then sees about the latency of those registers, and its slew no longer
+# depends on a shared leaf and the long wire to the macro's edge, which
+# broke sign-off's 60 ps at TT on the routed quadrant. A pin without
+# registers takes its buffer from its own net.
+set sram_buffer [[ord::get_db] findMaster BUFx4$flavour]
+set dbu [$block getDbUnitsPerMicron]
+set count 0
 foreach entry $sram_clocks {
     lassign $entry inst pin registers original
     set iterm [$inst findITerm $pin]
@@ -107,34 +112,41 @@ foreach entry $sram_clocks {
             dict incr leaves [[$clock getNet] getName]
         }
     }
-    set leaf $original
+    set source [$block findNet $original]
     set best -1
-    dict for {net count} $leaves {
+    dict for {net count_of} $leaves {
         set driver [[[$block findNet $net] getFirstOutput] getInst]
         lassign [$driver getLocation] x y
         set distance [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]
         if {$best < 0 || $distance < $best} {
-            set leaf $net
             set best $distance
+            set source [$block findNet $net]
+            set input [$driver findITerm A]
+            if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+                set source [$input getNet]
+            }
         }
     }
-    $iterm connect [$block findNet $leaf]
-    lappend sram_leaves $leaf
-    puts [format "%-56s %-5s -> %-28s %6.1f um, %d registers" [$inst getName] $pin $leaf \
-        [expr {$best / double([$block getDbUnitsPerMicron])}] [llength $registers]]
-}
 
-# A leaf that took an SRAM clock pin drives its pin load and the wire to
-# the macro's edge on top of its cluster, so its driver is made the
-# strongest of the tree's buffers.
-set strongest [[ord::get_db] findMaster BUFx12$flavour]
-foreach leaf [lsort -unique $sram_leaves] {
-    set driver [[[$block findNet $leaf] getFirstOutput] getInst]
-    if {[[$driver getMaster] getName] ne [$strongest getName]
-            && [string match BUF* [[$driver getMaster] getName]]} {
-        $driver swapMaster $strongest
-    }
+    set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$count"]
+    set net    [odb::dbNet_create $block "sram_clock_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+
+    # West of the macro's pin edge, outside its halo
+    set x [expr {[[$inst getBBox] xMin] - round(1.2 * $dbu) - [$sram_buffer getWidth]}]
+    set y [expr {[$box yCenter] - [$sram_buffer getHeight] / 2}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "%-56s %-5s <- %-28s %6.1f um, %d registers" [$inst getName] $pin \
+        [$source getName] [expr {$best / double($dbu)}] [llength $registers]]
+    incr count
 }
+puts "SRAM clock buffers: $count"
+global_connect
+detailed_placement
 
 # --------------------------------------------------------------------------
 # Constraints with the built tree

@@ -6,7 +6,7 @@
 # Floorplan
 # --------------------------------------------------------------------------
 
-set core_utilization  0.48
+set core_utilization  0.53
 set plan_width        136.0
 set plan_height       114.0
 set die_margin        1.08
