@@ -86,7 +86,11 @@ set spine_margin 9.0
 set spine_h [snap_up [expr {$table_h + 2 * $spine_margin}] $row_h]
 
 set quad_x_west  $west_strip
-set quad_x_east  [snap_up [expr {$quad_x_west + $quad_w + $row_channel}] $m5_pitch]
+# The eastern pair stands a whole number of the quadrant's 2.16 um strap
+# pitch from the western pair, so that one M5 strap phase in the spine
+# leaves the tracks in front of every quadrant's spine-edge pins free.
+set strap_pitch  2.16
+set quad_x_east  [expr {$quad_x_west + [snap_up [expr {$quad_w + $row_channel}] $strap_pitch]}]
 set quad_y_south $south_strip
 set spine_y0     [expr {$quad_y_south + $quad_h}]
 set quad_y_north [snap_up [expr {$spine_y0 + $spine_h}] $row_h]

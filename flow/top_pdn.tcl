@@ -23,13 +23,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails and M5 to M7 straps serve the spine and the strips. pdngen keeps the
 # M6 and M7 straps off the quadrants, which have their own grid, so those
 # layers stay free there for the spine crossings and the soft-bit bus. M8 and
-# M9 cover the whole die and carry no signal. The M5 straps stand at half
-# the kit's usual pitch so that each spine SRAM is crossed by several straps
-# of each net.
+# M9 cover the whole die and carry no signal. The M5 straps take the
+# quadrant's pitch and phase: the switch's 6 um line SRAMs, fed by two strap
+# pairs at the former 2.7 um pitch, read 2.2% of drop, and the quadrant's
+# pins find their tracks free in the spine.
+set core_x      [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+set quad_x      [ord::dbu_to_microns [[[$block findInst u_quad_nw] getBBox] xMin]]
+set strap_pitch 2.16
+set m5_offset   [expr {fmod($quad_x + $strap_pitch - $core_x, $strap_pitch)}]
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 1.5
+add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch $strap_pitch -offset $m5_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.1   -pitch 5.4 -offset 2.0
@@ -40,7 +45,6 @@ add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 1.1   -pitch 5.4 -offse
 set bump_pitch 40.0
 set m9_width   3.0
 set m9_step    [expr {$bump_pitch / 10}]
-set core_x     [ord::dbu_to_microns [[$block getCoreArea] xMin]]
 set m9_offset  [expr {fmod($bump_pitch / 2 - $core_x, 2 * $m9_step)}]
 add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr {$m9_step - $m9_width}] \
   -pitch [expr {2 * $m9_step}] -offset $m9_offset
