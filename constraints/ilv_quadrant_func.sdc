@@ -42,28 +42,34 @@ set outside [at_mean_arrival clk]
 # Lane ports, outer edge
 # --------------------------------------------------------------------------
 
-# The top's lane budget of 355 ps plus its edge strip, port buffer and
-# strip wire, about 32 ps in the placed top, rounded up
+# Budgets of the plan's section 7, set from flat timing of both levels.
+# Each leaves the top's side a margin where the quadrant has room, since the
+# quadrant's own repair meets its side and nothing in the top's flow sees
+# the budget. Minimum delays below zero ask the quadrant to hold against a
+# top that delivers before its mean clock arrival.
 set lane_inputs  [get_ports {lane_wr_data* lane_wr_valid*}]
 set lane_outputs [get_ports {lane_rd_data* lane_rd_valid*}]
 
-set_input_delay  {*}$outside -max 400 $lane_inputs
-set_input_delay  {*}$outside -min 0   $lane_inputs
-set_output_delay {*}$outside -max 400 $lane_outputs
-set_output_delay {*}$outside -min 0   $lane_outputs
+set_input_delay  {*}$outside -max 500 $lane_inputs
+set_input_delay  {*}$outside -min -30 $lane_inputs
+set_output_delay {*}$outside -max 420 $lane_outputs
+set_output_delay {*}$outside -min 10  $lane_outputs
 
 # --------------------------------------------------------------------------
 # Spine ports, inner edge
 # --------------------------------------------------------------------------
 
 # Every spine port is registered in the quadrant and on the top's side, so
-# one budget covers all four placements (plan, section 7).
-set spine_inputs [get_ports {reset_n quad_index* scan_en scan_in* pass_* step_* \
+# one budget covers all four placements. The reset comes from the top's
+# synchronizer across the spine and takes the longest.
+set spine_inputs [get_ports {quad_index* scan_en scan_in* pass_* step_* \
     set_lane* set_bank* set_flag rd_from_top* wr_from_top*}]
 set spine_outputs [get_ports {scan_out* tag_bank* tag_valid* rd_to_top* wr_to_top* \
     row_collision*}]
 
-set_input_delay  {*}$outside -max 570 $spine_inputs
-set_input_delay  {*}$outside -min 0   $spine_inputs
-set_output_delay {*}$outside -max 695 $spine_outputs
-set_output_delay {*}$outside -min 0   $spine_outputs
+set_input_delay  {*}$outside -max 470 $spine_inputs
+set_input_delay  {*}$outside -min -30 $spine_inputs
+set_input_delay  {*}$outside -max 620 [get_ports reset_n]
+set_input_delay  {*}$outside -min -30 [get_ports reset_n]
+set_output_delay {*}$outside -max 600 $spine_outputs
+set_output_delay {*}$outside -min -15 $spine_outputs

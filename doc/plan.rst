@@ -310,43 +310,37 @@ quadrant keeps the rest, less the 27 ps of setup uncertainty. Inputs are
 driven by the top's ``BUFx2_ASAP7_75t_L`` and outputs see a load of 5 fF, the
 top's buffer at the edge.
 
-The budgets are built from the figures listed below, taken at SS, 0.63 V and
-100 C in LVT, before the 5% derate. The wire figure is a placed 240 um route
-in the platform's wire model, buffered by the resizer.
+The first budgets were built from estimates of each side's delay. Flat
+timing of both routed levels (the quadrant of run 17 inside the top of run 25,
+with extracted parasitics) then gave the real arrival and requirement of every
+boundary bit on each side, counted from the mean clock arrival at the
+quadrant's registers, midway between early and late as the sign-off's port
+delays are. Each budget is set between the two, so that the top's side keeps
+a margin where the quadrant has room: the quadrant's own repair meets its
+side against its SDC, while nothing in the top's flow sees the budget. Setup
+is taken at SS and hold at FF. A minimum delay below zero asks the quadrant to
+hold against a top that delivers before the quadrant's mean clock arrival.
 
-===========================================================  =======
-Item                                                         Figure
-===========================================================  =======
-clock to output of a scan flop (``SDFHx1``, 3 fF)            65 ps
-setup of a scan flop                                         25 ps
-longest top wire, 240 um, with its repeaters                 170 ps
-middle stages 3 to 5, quadrant register to top register      320 ps
-clock skew between the levels                                100 ps
-edge strip, lane port buffer and strip wire of the top       45 ps
-route between a spine pin and its register                   40 ps
-===========================================================  =======
+The table lists, for each port group, the worst figure of the top's side over
+the four placements in those runs and the budget set from it.
 
-The spine outputs are ``rd_to_top``, ``wr_to_top``, ``tag_bank``,
-``tag_valid``, ``row_collision`` and ``scan_out``. Every other port on the
-spine edge is a spine input. The budget of each group follows in the next
-table. On the spine edge the time left after both sides' needs (861 ps less
-the two) is split evenly, so that neither level is left without margin. The
-lane budget is the top's 355 ps plus its edge strip. The strip was first
-taken as 25 ps; flat timing of the placed top measured about 32 ps through
-the port buffer and strip wire, so 45 ps is reserved.
+==============  =====  ======================  ===========  ======================  ===========
+Port group      Delay  Top, setup at SS (ps)   Maximum      Top, hold at FF (ps)    Minimum
+==============  =====  ======================  ===========  ======================  ===========
+lane inputs     in     arrives by 476          500 ps       arrives from -19        -30 ps
+lane outputs    out    needs by 483            420 ps       needs until -34         10 ps
+spine inputs    in     arrives by 428          470 ps       arrives from -17        -30 ps
+reset_n         in     arrives by 596          620 ps       arrives from 214        -30 ps
+spine outputs   out    needs by 360            600 ps       needs until 13          -15 ps
+scan shift      both   4,000 + 300 of wire     4.3 ns       not judged              0 ps
+==============  =====  ======================  ===========  ======================  ===========
 
-================  =====  =====================================  ========================  =======
-Port group        Delay  Outside the quadrant (ps)              Inside the quadrant (ps)  Budget
-================  =====  =====================================  ========================  =======
-spine outputs     out    (170 + 320) x 1.05 + 25 + 100 = 640    (65 + 40) x 1.05 = 110    695 ps
-spine inputs      in     (65 + 170) x 1.05 + 100 = 347          40 x 1.05 + 25 = 67       570 ps
-lane outputs      out    355 + 45 = 400                         461 left                  400 ps
-lane inputs       in     355 + 45 = 400                         461 left                  400 ps
-all, scan shift   both   4,000 + 200 of wire + 100 of skew                                4.3 ns
-================  =====  =====================================  ========================  =======
-
-Every minimum delay is 0, as at the top. Hold across the boundary is judged
-in the flat timing of both levels, where the real arrival on each side counts.
+An input budget is the latest arrival that the quadrant accepts, and an
+output budget the part of the cycle left to the top after the quadrant's
+output, less the 27 ps of setup uncertainty. For outputs the minimum delay is
+the top's own hold requirement at the pin. The scan ports' figures changed
+with the pipeline registers of the top (section 11.3), and the reset's with its
+local copies, so both are judged again on the rebuilt levels.
 
 8. Floorplan
 ============

@@ -180,13 +180,15 @@ set hold_uncertainty  [dict get $uncertainty hold]
 
 foreach quadrant $quadrants {
 
-    # Mean clock arrival at the quadrant's registers
+    # Mean clock arrival at the quadrant's registers, each taken midway
+    # between its early and late latency as the sign-off's port delays are
     set sum   0.0
     set count 0
     if {$tree} {
         foreach {pin edge} $clock_pins {
             if {[string first $quadrant/ [get_full_name $pin]] == 0} {
-                set sum [expr {$sum + [get_property $pin arrival_max_$edge]}]
+                set sum [expr {$sum + ([get_property $pin arrival_max_$edge] \
+                    + [get_property $pin arrival_min_$edge]) / 2.0}]
                 incr count
             }
         }
@@ -262,8 +264,10 @@ foreach quadrant $quadrants {
         item "$quadrant budgets" "no timed boundary path" 0
         continue
     }
+    # The budgets bind setup at the slow corner and hold at the fast one
+    set judged [expr {$corner eq "FF" ? {min hold} : {max setup}}]
     foreach side {quadrant top} {
-        foreach {limit check} {max setup min hold} {
+        foreach {limit check} $judged {
             lassign [dict get $worst $side,$limit] margin pin
             set margin [format %.1f $margin]
             item "$quadrant $side side, $check budget" \
