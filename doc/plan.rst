@@ -487,7 +487,7 @@ written again whenever the outline or the M9 grid changes.
 8.5 Quadrant floorplan
 ----------------------
 
-The quadrant's core holds its cells and macros at 48% utilization, in the
+The quadrant's core holds its cells and macros at 53% utilization, in the
 aspect ratio of the plan's 136 x 114 um outline. Its 16 bank SRAMs stand in
 eight columns, one bank a column in network order from west to east, each
 column two 128x64 SRAMs in R0 with their pins facing the channel on their west
@@ -496,17 +496,18 @@ SRAM of every column. The three replay SRAMs stand in a column of their own at
 the east end, spread evenly over the array's height, with their pins facing the
 last bank column. The array sits midway between the spine band along the south
 edge and the lane band along the north edge. The main dimensions are listed
-below, for the floorplan of run 12 in runs/index.rst.
+below, for the floorplan of run 26 in runs/index.rst (16 recursion units).
 
 ===================================  ===============  ===========================================
 Item                                 Value (um)       Rule
 ===================================  ===============  ===========================================
-core                                 153.23 x 132.57  cells and macros at 48%, plan aspect ratio
-column pitch                         17.28            core width over nine columns, whole sites
-channel on the pins' side            8.91             pitch less the SRAM width, whole sites
+core                                 141.59 x 122.85  cells and macros at 53%, plan aspect ratio
+die                                  143.75 x 125.01  core and a 1.08 um margin, 17,970 um2
+column pitch                         15.98            core width over nine columns, whole sites
+channel on the pins' side            7.61             pitch less the SRAM width, whole sites
 middle channel                       8.64             four groups of 2.16 um, the M4 track grid
-spine band                           28.08            half of what the array leaves, on 2.16 um
-lane band                            28.65            the rest
+spine band                           23.76            half of what the array leaves, on 2.16 um
+lane band                            23.25            the rest
 macro halo                           1.08             each side
 ===================================  ===============  ===========================================
 
@@ -523,6 +524,8 @@ The replay SRAMs sat in the spine band, where the bank-side network stages
 need most of those tracks, and most of the overflow lay around them. With the
 replay column, the middle channel and 48%, three router iterations left 18
 overflowing cells where the first floorplan left 7,290 (runs/records/quadrant_global_route.rst).
+With 16 recursion units the same arrangement routes at the specification's
+53%: the global route of run 26 converged with no overflow.
 
 9. Memories
 ===========
@@ -878,7 +881,7 @@ reset simulation (Icarus)   no control output is unknown after reset, in four-st
 flat timing                 both levels with extracted parasitics, no port path over
                             its budget on either side of a quadrant boundary
 skew                        100 ps over all registers of both levels
-utilization                 48% in the quadrant at the start of placement
+utilization                 53% in the quadrant at the start of placement
                             (section 8.5)
 channel widths              every plain channel at most 12 um
 SLVT share                  at most 28% of cells

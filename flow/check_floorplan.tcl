@@ -44,9 +44,7 @@ proc level_of {name} {
 # Targets
 # --------------------------------------------------------------------------
 
-# The specification's 53% start gave no global route, so the floorplan was
-# redone at 48% with the replay column and the middle channel.
-set target_utilization 0.48
+set target_utilization 0.53
 set target_top_layer   M5
 set target_lane_side   north
 set target_spine_side  south
