@@ -89,7 +89,7 @@ S5    ``lane_wr_valid`` had no path to the bank, so a  serious    A 17th bit thr
 S6    A queued command could run with the parameters   serious    The parameter registers are copied at        ``test=registers``
       written for the next command.                               acceptance (interface specification,
                                                                   section 4.2).
-F1    The quadrant at 53% with the replay SRAMs in     serious   The replay SRAMs stand in a column east of   global route of runs 8, 10,
+F1    The quadrant at 53% with the replay SRAMs in     serious    The replay SRAMs stand in a column east of   global route of runs 8, 10,
       its spine band and abutting bank SRAMs: no                  the banks, a channel crosses the array       12 and 26 (runs/index.rst),
       global route converged (7,290 overflowing                   between the two SRAMs of each column. With   ``make check-floorplan``
       cells after three iterations). M2 and M4 end                16 recursion units the quadrant starts at
