@@ -165,9 +165,14 @@ if {$step eq "global"} {
 # case analysis. Global placement keeps the case analysis, because with the
 # enable free its timing-driven buffering stopped on a scan input's net
 # (RSZ-2008).
+#
+# The command unit's pass parameters fan out to all four quadrants across
+# the spine, 160 um and more, and their routes detour round the spine's
+# crowded layers. Repaired to the placement estimate alone, they reached
+# 429 ps of slew at SS against 320 once routed, so the repair keeps a margin.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
