@@ -8,8 +8,14 @@
 
 # SDFHxN is DFFHQNxN with a scan mux ahead of D, so with SE low it has the
 # same function. Flops with an asynchronous reset have no scan twin and stay
-# as they are, the reset synchronizers among them. The instance is rebuilt
-# under its own name, because odb swaps only masters with equal pins.
+# as they are, the reset synchronizers among them. The top's port stages of
+# the quadrant chains stay plain flops too, because they are shift stages of
+# those chains and must not join the top's own. Synthesis names them after
+# the nets they drive (scan_port_in[k]_reg and scan_out[k]_reg), which the
+# pattern below matches. The instance is rebuilt under its own name, because
+# odb swaps only masters with equal pins.
+set scan_port_stage {^(scan_port_in|scan_out)\\?\[[0-9]+\\?\]_reg$}
+
 proc scan_swap_flops {enable_port} {
     set block  [ord::get_db_block]
     set db     [ord::get_db]
@@ -31,7 +37,11 @@ proc scan_swap_flops {enable_port} {
             continue
         }
 
-        set name   [$inst getName]
+        set name [$inst getName]
+        if {[regexp $::scan_port_stage $name]} {
+            continue
+        }
+
         set place  [$inst getLocation]
         set orient [$inst getOrient]
         set status [$inst getPlacementStatus]

@@ -51,13 +51,16 @@ module ilv_bank (
     // Read address beside the macros, A-1
     // ------------------------------------------------------------------------
 
+    // The address is used only with a read enable, so it has no reset
+    always_ff @(posedge clk) begin
+        read_offset_q <= read_offset;
+    end
+
     always_ff @(posedge clk) begin
         if (!reset_q) begin
-            read_offset_q <= '0;
             slot_q        <= 1'b0;
             read_enable_q <= '0;
         end else begin
-            read_offset_q    <= read_offset;
             slot_q           <= slot_active;
             read_enable_q[0] <= slot_active & kind_reads & ~read_offset[7];
             read_enable_q[1] <= slot_active & kind_reads & read_offset[7];
@@ -73,17 +76,12 @@ module ilv_bank (
     // ------------------------------------------------------------------------
 
     // One register drives each group of four copies, so hold buffers go in
-    // ahead of the fan-out.
+    // ahead of the fan-out. Word, mask and row need no reset, because a
+    // macro takes them only with a write enable.
     always_ff @(posedge clk) begin
-        if (!reset_q) begin
-            write_word_q <= '0;
-            write_mask_q <= '0;
-            write_row_q  <= '0;
-        end else begin
-            write_word_q <= write_data[15:0];
-            write_mask_q <= 4'(4'd1 << write_offset[9:8]);
-            write_row_q  <= write_offset[7:0];
-        end
+        write_word_q <= write_data[15:0];
+        write_mask_q <= 4'(4'd1 << write_offset[9:8]);
+        write_row_q  <= write_offset[7:0];
     end
 
     // The write enables take the reset straight from the port, so that no
@@ -123,14 +121,16 @@ module ilv_bank (
     assign dropped = read_q & (|write_enable_q) & (read_offset_q[7:0] == write_row_q);
 
     always_ff @(posedge clk) begin
+        select_q <= read_offset_q[9:7];
+    end
+
+    always_ff @(posedge clk) begin
         if (!reset_q) begin
-            select_q    <= '0;
             slot_out_q  <= 1'b0;
             read_out_q  <= 1'b0;
             dropped_q   <= 1'b0;
             write_first <= 1'b0;
         end else begin
-            select_q    <= read_offset_q[9:7];
             slot_out_q  <= slot_q & ~dropped;
             read_out_q  <= read_q & ~dropped;
             dropped_q   <= dropped;
@@ -143,11 +143,12 @@ module ilv_bank (
 
     // A write pass reads nothing and marks its slots with a zero word
     always_ff @(posedge clk) begin
+        read_data[15:0] <= read_out_q ? selected_word : 16'd0;
         if (!reset_q) begin
-            read_data     <= '0;
+            read_data[16] <= 1'b0;
             row_collision <= 1'b0;
         end else begin
-            read_data     <= {slot_out_q, read_out_q ? selected_word : 16'd0};
+            read_data[16] <= slot_out_q;
             row_collision <= dropped_q;
         end
     end

@@ -27,8 +27,14 @@ module ilv_bank_recursion (
 
     logic        reset_q;
     logic [12:0] window_q;
+    logic [9:0]  base_q;
     logic [12:0] step2_q;
+    logic        offset_deinterleaved_q;
+    logic        bit_reversed_q;
+    logic        deinterleave_wide_q;
     logic [1:0]  dil_s_q;
+    logic [3:0]  reverse_shift_q;
+    logic [3:1]  use_pipe;
     logic [11:0] group_wrap_one;
     logic [11:0] group_wrap_two;
     logic [11:0] group_wrap_three;
@@ -88,28 +94,31 @@ module ilv_bank_recursion (
     // Local pass terms
     // ------------------------------------------------------------------------
 
-    // Local copies of the pass terms and of the ARP periodic term, so that
-    // the shared nets do not fan out over every bank in front of the adders.
-    // The group wraps s - k*R are formed once a pass, which leaves two-input
-    // adds in the one-cycle update.
+    // Every pass term is copied beside the recursion, and the group wraps
+    // s - k*R are formed from the copies once a pass, which leaves two-input
+    // adds in the one-cycle update. The copies are loaded at A-11 and the
+    // wraps at A-10, ahead of the first use at A-4. They need no reset,
+    // because the terms themselves are reset.
     always_ff @(posedge clk) begin
-        if (!reset_q) begin
-            window_q         <= '0;
-            step2_q          <= '0;
-            dil_s_q          <= '0;
-            group_wrap_one   <= '0;
-            group_wrap_two   <= '0;
-            group_wrap_three <= '0;
+        window_q               <= window;
+        base_q                 <= base;
+        step2_q                <= step2_offset;
+        offset_deinterleaved_q <= offset_deinterleaved;
+        bit_reversed_q         <= bit_reversed;
+        deinterleave_wide_q    <= deinterleave_wide;
+        dil_s_q                <= dil_s;
+        reverse_shift_q        <= reverse_shift;
+        group_wrap_one         <= {10'd0, dil_s_q} - {3'b000, window_q[12:4]};
+        group_wrap_two         <= {10'd0, dil_s_q} - {2'b00, window_q[12:4], 1'b0};
+        group_wrap_three       <= {10'd0, dil_s_q} - {3'b000, window_q[12:4]} - {2'b00, window_q[12:4], 1'b0};
+    end
+
+    // ARP periodic term
+    always_ff @(posedge clk) begin
+        if (!reset_q)
             period_offset_s9 <= '0;
-        end else begin
-            window_q         <= window;
-            step2_q          <= step2_offset;
-            dil_s_q          <= dil_s;
-            group_wrap_one   <= {10'd0, dil_s} - {3'b000, window[12:4]};
-            group_wrap_two   <= {10'd0, dil_s} - {2'b00, window[12:4], 1'b0};
-            group_wrap_three <= {10'd0, dil_s} - {3'b000, window[12:4]} - {2'b00, window[12:4], 1'b0};
+        else
             period_offset_s9 <= period_offset_s8;
-        end
     end
 
     // Rows of the deinterleave block, R = N/16
@@ -265,7 +274,7 @@ module ilv_bank_recursion (
     // Polar: bit reversal over log2 W bits
     assign reversed = {x_offset_s9[0], x_offset_s9[1], x_offset_s9[2], x_offset_s9[3], x_offset_s9[4],
                        x_offset_s9[5], x_offset_s9[6], x_offset_s9[7], x_offset_s9[8], x_offset_s9[9],
-                       x_offset_s9[10], x_offset_s9[11], x_offset_s9[12]} >> reverse_shift;
+                       x_offset_s9[10], x_offset_s9[11], x_offset_s9[12]} >> reverse_shift_q;
 
     // ARP periodic term, zero in every other mode
     ilv_qwrap_add u_period (
@@ -279,9 +288,9 @@ module ilv_bank_recursion (
     always_ff @(posedge clk) begin
         if (!reset_q)
             element_offset <= '0;
-        else if (offset_deinterleaved)
+        else if (offset_deinterleaved_q)
             element_offset <= deinterleaved;
-        else if (bit_reversed)
+        else if (bit_reversed_q)
             element_offset <= reversed;
         else
             element_offset <= periodic;
@@ -291,6 +300,31 @@ module ilv_bank_recursion (
     // Bank offset, loaded beside the macro at A-1
     // ------------------------------------------------------------------------
 
-    assign read_offset = 10'((deinterleave_wide ? 13'd0 : 13'(base)) + 13'(column_s10) + element_offset);
+    assign read_offset = 10'((deinterleave_wide_q ? 13'd0 : 13'(base_q)) + 13'(column_s10) + element_offset);
+
+    // ------------------------------------------------------------------------
+    // Pass term copies
+    // ------------------------------------------------------------------------
+
+    // The copies trail u_control by one or two cycles. A step uses them from
+    // its update at A-4 to its bank offset at A-1, and there every copy must
+    // equal its source, which the pass fence guarantees.
+    always_ff @(posedge clk) begin
+        if (!reset_q)
+            use_pipe <= '0;
+        else
+            use_pipe <= {use_pipe[2:1], step_s7};
+    end
+
+    always_ff @(posedge clk) begin
+        if (reset_q && (step_s7 || use_pipe != '0)) begin
+            assert (window_q == window && base_q == base && step2_q == step2_offset && dil_s_q == dil_s);
+            assert (offset_deinterleaved_q == offset_deinterleaved && bit_reversed_q == bit_reversed);
+            assert (deinterleave_wide_q == deinterleave_wide && reverse_shift_q == reverse_shift);
+            assert (group_wrap_one == {10'd0, dil_s} - {3'b000, window[12:4]});
+            assert (group_wrap_two == {10'd0, dil_s} - {2'b00, window[12:4], 1'b0});
+            assert (group_wrap_three == {10'd0, dil_s} - {3'b000, window[12:4]} - {2'b00, window[12:4], 1'b0});
+        end
+    end
 
 endmodule

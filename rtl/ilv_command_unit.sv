@@ -83,6 +83,20 @@ module ilv_command_unit
     localparam int FENCE_EXTRA  = 13;
 
     // ========================================================================
+    // Local reset
+    // ========================================================================
+
+    // The flops take a registered copy of the reset, which starts their
+    // reset one edge after the synchronizer. The port outputs still fall at
+    // once with reset_n, and cmd_ready_reg resets high, so that cmd_ready
+    // rises with reset_q at the third edge after rst_n rises.
+    logic reset_q;
+
+    always_ff @(posedge clk) begin
+        reset_q <= reset_n;
+    end
+
+    // ========================================================================
     // Command queue and parameter copy
     // ========================================================================
 
@@ -99,11 +113,10 @@ module ilv_command_unit
 
     // The command word is held by enabled flops, not behind a clock gate,
     // because Verilator samples a port behind ilv_clock_gate after a bench
-    // has updated it at the same edge.
+    // has updated it at the same edge. It is read only while queue_valid is
+    // high, so it has no reset.
     always_ff @(posedge clk) begin
-        if (!reset_n)
-            queue_command <= '0;
-        else if (accept)
+        if (accept)
             queue_command <= cmd_data[COMMAND_BITS-1:0];
     end
 
@@ -111,7 +124,7 @@ module ilv_command_unit
         .WIDTH (PARAM_BITS)
     ) u_queue_params (
         .clk      (clk),
-        .reset_n  (reset_n),
+        .reset_n  (reset_q),
         .scan_en  (scan_en),
         .load     (accept),
         .data_in  ({dil_s, rec_period, rec_lane, rec_step2, rec_step, rec_start}),
@@ -157,7 +170,7 @@ module ilv_command_unit
                            | ((command_mode == MODE_DEINTERLEAVE) & (command_window > 13'd512) & (command_lanes == 3'd5));
 
     always_ff @(posedge clk) begin
-        if (!reset_n)
+        if (!reset_q)
             queue_invalid <= 1'b0;
         else if (accept)
             queue_invalid <= command_invalid;
@@ -211,7 +224,7 @@ module ilv_command_unit
     assign pass_end  = entry_end & (start ? (~queue_ldpc | (queue_count == 8'd0)) : (entry_left == 8'd0));
 
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_q) begin
             run         <= 1'b0;
             slot_left   <= '0;
             entry_slots <= '0;
@@ -234,7 +247,7 @@ module ilv_command_unit
 
     // Fence: the next pass issues L + 13 edges after the last step
     always_ff @(posedge clk) begin
-        if (!reset_n)
+        if (!reset_q)
             fence <= 6'd0;
         else if (go & pass_end)
             fence <= 6'(current_latency) + 6'(FENCE_EXTRA);
@@ -249,7 +262,7 @@ module ilv_command_unit
     logic [CLOSE_TAP:0]     last_pipe;
 
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_q) begin
             issue_pipe     <= '0;
             first_pipe     <= '0;
             entry_pipe     <= '0;
@@ -281,7 +294,7 @@ module ilv_command_unit
         .WIDTH (PASS_BITS)
     ) u_pass_copy (
         .clk      (clk),
-        .reset_n  (reset_n),
+        .reset_n  (reset_q),
         .scan_en  (scan_en),
         .load     (pass_load),
         .data_in  (pass_copy_in),
@@ -303,18 +316,21 @@ module ilv_command_unit
     assign pass_dil_s      = pass_copy[161:160];
 
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
-            pass_start      <= 1'b0;
-            step_issue      <= 1'b0;
-            step_entry      <= 1'b0;
-            step_entry_data <= 24'd0;
+        if (!reset_q) begin
+            pass_start <= 1'b0;
+            step_issue <= 1'b0;
+            step_entry <= 1'b0;
         end else begin
             pass_start <= first_pipe[ISSUE_DELAY-1];
             step_issue <= issue_pipe[ISSUE_DELAY-1];
             step_entry <= entry_pipe[ISSUE_DELAY-1];
-            if (entry_pipe[ISSUE_DELAY-1])
-                step_entry_data <= table_data;
         end
+    end
+
+    // Read by the quadrants only with step_entry
+    always_ff @(posedge clk) begin
+        if (entry_pipe[ISSUE_DELAY-1])
+            step_entry_data <= table_data;
     end
 
     // ========================================================================
@@ -327,7 +343,7 @@ module ilv_command_unit
     logic        pass_close;
 
     always_ff @(posedge clk) begin
-        if (!reset_n)
+        if (!reset_q)
             collision_reg <= '0;
         else
             collision_reg <= row_collision;
@@ -339,7 +355,7 @@ module ilv_command_unit
 
     // Flags and dropped reads of one pass end before those of the next begin
     always_ff @(posedge clk) begin
-        if (!reset_n)
+        if (!reset_q)
             error_gather <= 1'b0;
         else if (pass_close)
             error_gather <= 1'b0;
@@ -365,7 +381,7 @@ module ilv_command_unit
     assign tracker_fire = tracker_armed & (tracker_count == 6'd0);
 
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_q) begin
             tracker_armed <= 1'b0;
             tracker_count <= 6'd0;
             tracker_ldpc  <= 1'b0;
@@ -381,7 +397,7 @@ module ilv_command_unit
     end
 
     always_ff @(posedge clk) begin
-        if (!reset_n)
+        if (!reset_q)
             tracker_error <= 1'b0;
         else if (pass_close)
             tracker_error <= error_gather | step_error;
@@ -406,11 +422,11 @@ module ilv_command_unit
     assign queue_valid_next = accept | (queue_valid & ~queue_release);
 
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_q) begin
             queue_valid   <= 1'b0;
             queue_started <= 1'b0;
             queue_age     <= 2'b00;
-            cmd_ready_reg <= 1'b0;
+            cmd_ready_reg <= 1'b1;
             cmd_done_reg  <= 1'b0;
             cmd_error_reg <= 1'b0;
             pass_event    <= 1'b0;
@@ -430,14 +446,14 @@ module ilv_command_unit
     assign lock_down = (tracker_fire & tracker_ldpc) | (invalid_fire & queue_ldpc);
 
     always_ff @(posedge clk) begin
-        if (!reset_n)
+        if (!reset_q)
             lock_count <= 2'd0;
         else
             lock_count <= lock_count + 2'(lock_up) - 2'(lock_down);
     end
 
     // Outputs fall as soon as the reset asserts
-    assign cmd_ready = cmd_ready_reg & reset_n;
+    assign cmd_ready = cmd_ready_reg & reset_q & reset_n;
     assign cmd_done  = cmd_done_reg & reset_n;
     assign cmd_error = cmd_error_reg & reset_n;
 

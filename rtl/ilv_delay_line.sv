@@ -65,12 +65,9 @@ module ilv_delay_line #(
         end
     end
 
-    // L = 1 path
+    // L = 1 path, read only while the line is valid
     always_ff @(posedge clk) begin
-        if (!reset_n)
-            bypass_data <= '0;
-        else
-            bypass_data <= data_in;
+        bypass_data <= data_in;
     end
 
     // Line storage

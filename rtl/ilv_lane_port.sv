@@ -35,12 +35,13 @@ module ilv_lane_port (
     // Read side
     // ------------------------------------------------------------------------
 
-    // Crossing of the SRAM array on M5
+    // Crossing of the SRAM array on M5. Only the valid bits are reset,
+    // because a word is read only beside its valid bit.
     always_ff @(posedge clk) begin
+        lane_band_q <= read_return;
         if (!reset_q)
-            lane_band_q <= '0;
-        else
-            lane_band_q <= read_return;
+            for (int i = 0; i < 8; i++)
+                lane_band_q[PORT*i + WORD] <= 1'b0;
     end
 
     // Read stage k takes the setting of write stage 8-k
@@ -53,9 +54,9 @@ module ilv_lane_port (
         .data_out (lane_network)
     );
 
-    // Only the valid flags take the reset straight from the port, so that
-    // lane_rd_valid is low from the first edge of a main reset while the
-    // data flops keep the short local reset net.
+    // The valid flags take the reset straight from the port, so that
+    // lane_rd_valid is low from the first edge of a main reset. The data
+    // flops have no reset.
     always_ff @(posedge clk) begin
         if (!reset_n) begin
             lane_rd_valid <= '0;
@@ -66,12 +67,8 @@ module ilv_lane_port (
     end
 
     always_ff @(posedge clk) begin
-        if (!reset_q) begin
-            lane_rd_data <= '0;
-        end else begin
-            for (int i = 0; i < 8; i++)
-                lane_rd_data[WORD*i +: WORD] <= lane_network[PORT*i +: WORD];
-        end
+        for (int i = 0; i < 8; i++)
+            lane_rd_data[WORD*i +: WORD] <= lane_network[PORT*i +: WORD];
     end
 
     // ------------------------------------------------------------------------
@@ -79,11 +76,10 @@ module ilv_lane_port (
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
-        if (!reset_q) begin
-            lane_in_q <= '0;
-        end else begin
-            for (int i = 0; i < 8; i++)
-                lane_in_q[PORT*i +: PORT] <= {lane_wr_valid[i], lane_wr_data[WORD*i +: WORD]};
+        for (int i = 0; i < 8; i++) begin
+            lane_in_q[PORT*i +: PORT] <= {lane_wr_valid[i], lane_wr_data[WORD*i +: WORD]};
+            if (!reset_q)
+                lane_in_q[PORT*i + WORD] <= 1'b0;
         end
     end
 

@@ -30,9 +30,15 @@ module ilv_middle_subnetwork (
     logic [67:0] write_stage4;
     logic [67:0] write_stage5;
 
+    logic        reset_q;
+
+    always_ff @(posedge clk) begin
+        reset_q <= reset_n;
+    end
+
     // Setting registers
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_q) begin
             read_select  <= 6'd0;
             write_select <= 6'd0;
         end else begin
@@ -103,15 +109,16 @@ module ilv_middle_subnetwork (
         .data_out (write_stage5)
     );
 
-    // Output registers
+    // Output registers. Only the valid bits are reset, because a word is
+    // read only beside its valid bit.
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
-            read_out  <= '0;
-            write_out <= '0;
-        end else begin
-            read_out  <= read_stage5;
-            write_out <= write_stage5;
-        end
+        read_out  <= read_stage5;
+        write_out <= write_stage5;
+        if (!reset_q)
+            for (int m = 0; m < 4; m++) begin
+                read_out[17*m + 16]  <= 1'b0;
+                write_out[17*m + 16] <= 1'b0;
+            end
     end
 
 endmodule

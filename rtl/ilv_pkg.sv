@@ -5,7 +5,7 @@
 package ilv_pkg;
 
     // Sizing
-    localparam int RECURSION_UNITS = 32;
+    localparam int RECURSION_UNITS = 16;
     localparam int LANES           = 32;
     localparam int QUADRANT_LANES  = 8;
     localparam int WORD_BITS       = 16;

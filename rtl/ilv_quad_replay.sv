@@ -76,10 +76,15 @@ module ilv_quad_replay (
     // Fixed tails
     // ------------------------------------------------------------------------
 
+    // Addresses are taken only beside their enables, so they have no reset
+    always_ff @(posedge clk) begin
+        address_tail[0] <= {address_line[1], address_line[0]};
+        for (int k = 1; k < ADDRESS_TAIL; k++)
+            address_tail[k] <= address_tail[k-1];
+    end
+
     always_ff @(posedge clk) begin
         if (!reset_q) begin
-            for (int k = 0; k < ADDRESS_TAIL; k++)
-                address_tail[k] <= '0;
             for (int k = 0; k < ENABLE_TAIL; k++)
                 enable_tail[k] <= '0;
             for (int k = 0; k < BANK_TAIL; k++)
@@ -87,12 +92,9 @@ module ilv_quad_replay (
             for (int k = 0; k < LANE_TAIL; k++)
                 lane_tail[k] <= '0;
         end else begin
-            address_tail[0] <= {address_line[1], address_line[0]};
             enable_tail[0]  <= setting_line[7:0];
             bank_tail[0]    <= setting_line[19:8];
             lane_tail[0]    <= setting_line[31:20];
-            for (int k = 1; k < ADDRESS_TAIL; k++)
-                address_tail[k] <= address_tail[k-1];
             for (int k = 1; k < ENABLE_TAIL; k++)
                 enable_tail[k] <= enable_tail[k-1];
             for (int k = 1; k < BANK_TAIL; k++)

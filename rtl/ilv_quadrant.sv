@@ -58,6 +58,7 @@ module ilv_quadrant #(
 );
 
     localparam int LANES          = ilv_pkg::QUADRANT_LANES;
+    localparam int WORD           = ilv_pkg::WORD_BITS;
     localparam int PORT           = ilv_pkg::PORT_BITS;
     localparam int LANES_PER_UNIT = ilv_pkg::LANES / RECURSION_UNITS;
     localparam int UNITS          = LANES / LANES_PER_UNIT;
@@ -339,6 +340,9 @@ module ilv_quadrant #(
     // Read network, bank side: stages 0 to 2 into rd_to_top at A+2
     // ------------------------------------------------------------------------
 
+    // The network buses reset only their valid bits. The words are read
+    // only beside a valid bit, so their flops go without the reset net.
+
     // Read stage k takes the setting of write stage 8-k
     ilv_qnetwork #(
         .ASCENDING (1'b1),
@@ -350,10 +354,10 @@ module ilv_quadrant #(
     );
 
     always_ff @(posedge clk) begin
+        rd_to_top <= read_network;
         if (!reset_q)
-            rd_to_top <= '0;
-        else
-            rd_to_top <= read_network;
+            for (int i = 0; i < LANES; i++)
+                rd_to_top[PORT*i + WORD] <= 1'b0;
     end
 
     // ------------------------------------------------------------------------
@@ -361,10 +365,10 @@ module ilv_quadrant #(
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
+        read_return_q <= rd_from_top;
         if (!reset_q)
-            read_return_q <= '0;
-        else
-            read_return_q <= rd_from_top;
+            for (int i = 0; i < LANES; i++)
+                read_return_q[PORT*i + WORD] <= 1'b0;
     end
 
     ilv_lane_port u_lane_port (
@@ -381,10 +385,10 @@ module ilv_quadrant #(
     );
 
     always_ff @(posedge clk) begin
+        wr_to_top <= write_network;
         if (!reset_q)
-            wr_to_top <= '0;
-        else
-            wr_to_top <= write_network;
+            for (int i = 0; i < LANES; i++)
+                wr_to_top[PORT*i + WORD] <= 1'b0;
     end
 
     // ------------------------------------------------------------------------
@@ -392,10 +396,10 @@ module ilv_quadrant #(
     // ------------------------------------------------------------------------
 
     always_ff @(posedge clk) begin
+        write_return_q <= wr_from_top;
         if (!reset_q)
-            write_return_q <= '0;
-        else
-            write_return_q <= wr_from_top;
+            for (int i = 0; i < LANES; i++)
+                write_return_q[PORT*i + WORD] <= 1'b0;
     end
 
     ilv_qnetwork #(

@@ -44,6 +44,17 @@ module ilv_register_file (
     localparam logic [31:0] ID_VALUE = 32'h494C_5631;
 
     // ========================================================================
+    // Local reset
+    // ========================================================================
+
+    // A main reset reaches these flops one edge after the synchronizer
+    logic reset_q;
+
+    always_ff @(posedge clk) begin
+        reset_q <= reset_n;
+    end
+
+    // ========================================================================
     // Request crossing
     // ========================================================================
 
@@ -54,13 +65,13 @@ module ilv_register_file (
 
     ilv_sync u_request_sync (
         .clk      (clk),
-        .reset_n  (reset_n),
+        .reset_n  (reset_q),
         .data_in  (request_level),
         .data_out (request_seen)
     );
 
     always_ff @(posedge clk) begin
-        if (!reset_n)
+        if (!reset_q)
             settle <= 2'b00;
         else
             settle <= {settle[0], 1'b1};
@@ -144,7 +155,7 @@ module ilv_register_file (
 
     ilv_gated_register #(.WIDTH(18)) u_rec_start (
         .clk      (clk),
-        .reset_n  (reset_n),
+        .reset_n  (reset_q),
         .scan_en  (scan_en),
         .load     (split_load[0]),
         .data_in  (split_word),
@@ -153,7 +164,7 @@ module ilv_register_file (
 
     ilv_gated_register #(.WIDTH(18)) u_rec_step (
         .clk      (clk),
-        .reset_n  (reset_n),
+        .reset_n  (reset_q),
         .scan_en  (scan_en),
         .load     (split_load[1]),
         .data_in  (split_word),
@@ -162,7 +173,7 @@ module ilv_register_file (
 
     ilv_gated_register #(.WIDTH(18)) u_rec_step2 (
         .clk      (clk),
-        .reset_n  (reset_n),
+        .reset_n  (reset_q),
         .scan_en  (scan_en),
         .load     (split_load[2]),
         .data_in  (split_word),
@@ -171,7 +182,7 @@ module ilv_register_file (
 
     ilv_gated_register #(.WIDTH(15)) u_rec_lane (
         .clk      (clk),
-        .reset_n  (reset_n),
+        .reset_n  (reset_q),
         .scan_en  (scan_en),
         .load     (split_load[3]),
         .data_in  (lane_word),
@@ -180,7 +191,7 @@ module ilv_register_file (
 
     ilv_gated_register #(.WIDTH(18)) u_rec_period1 (
         .clk      (clk),
-        .reset_n  (reset_n),
+        .reset_n  (reset_q),
         .scan_en  (scan_en),
         .load     (split_load[4]),
         .data_in  (split_word),
@@ -189,7 +200,7 @@ module ilv_register_file (
 
     ilv_gated_register #(.WIDTH(18)) u_rec_period2 (
         .clk      (clk),
-        .reset_n  (reset_n),
+        .reset_n  (reset_q),
         .scan_en  (scan_en),
         .load     (split_load[5]),
         .data_in  (split_word),
@@ -198,7 +209,7 @@ module ilv_register_file (
 
     ilv_gated_register #(.WIDTH(18)) u_rec_period3 (
         .clk      (clk),
-        .reset_n  (reset_n),
+        .reset_n  (reset_q),
         .scan_en  (scan_en),
         .load     (split_load[6]),
         .data_in  (split_word),
@@ -208,7 +219,7 @@ module ilv_register_file (
     assign rec_period = {rec_period3, rec_period2, rec_period1};
 
     always_ff @(posedge clk) begin
-        if (!reset_n)
+        if (!reset_q)
             dil_s <= 2'd0;
         else if (dil_load)
             dil_s <= request_wdata[1:0];
@@ -228,7 +239,7 @@ module ilv_register_file (
     end
 
     always_ff @(posedge clk) begin
-        if (!reset_n)
+        if (!reset_q)
             collision_total <= 6'd0;
         else
             collision_total <= collision_sum;
@@ -236,7 +247,7 @@ module ilv_register_file (
 
     ilv_event_counter #(.STEP_BITS(1)) u_flag_count (
         .clk       (clk),
-        .reset_n   (reset_n),
+        .reset_n   (reset_q),
         .clear     (write_strobe & (request_address == 12'h002)),
         .increment (flag_event),
         .count     (flag_count)
@@ -244,7 +255,7 @@ module ilv_register_file (
 
     ilv_event_counter #(.STEP_BITS(1)) u_pass_count (
         .clk       (clk),
-        .reset_n   (reset_n),
+        .reset_n   (reset_q),
         .clear     (write_strobe & (request_address == 12'h003)),
         .increment (pass_event),
         .count     (pass_count)
@@ -252,7 +263,7 @@ module ilv_register_file (
 
     ilv_event_counter #(.STEP_BITS(1)) u_error_count (
         .clk       (clk),
-        .reset_n   (reset_n),
+        .reset_n   (reset_q),
         .clear     (write_strobe & (request_address == 12'h004)),
         .increment (error_event),
         .count     (error_count)
@@ -260,7 +271,7 @@ module ilv_register_file (
 
     ilv_event_counter #(.STEP_BITS(6)) u_collision_count (
         .clk       (clk),
-        .reset_n   (reset_n),
+        .reset_n   (reset_q),
         .clear     (write_strobe & (request_address == 12'h005)),
         .increment (collision_total),
         .count     (collision_count)
@@ -279,7 +290,7 @@ module ilv_register_file (
     // Inputs registered beside the macro. The prefetch never meets an access,
     // because the lock is up from the acceptance of an LDPC command.
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_q) begin
             table_enable <= 1'b0;
             table_write  <= 1'b0;
             table_row    <= 8'd0;
@@ -321,10 +332,11 @@ module ilv_register_file (
     // value). A request left high across the reset is never performed, and
     // the reg_clk side starts no request before it sees the fall.
     // That side takes its first sample at its third edge after rst_n rises,
-    // which must follow the first clk edge of the reset. This holds while the
-    // clk period is under twice the reg_clk period.
+    // which must follow the first clk edge of the local reset, two edges
+    // after rst_n falls. This holds while the clk period is under the reg_clk
+    // period.
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_q) begin
             access_pipe       <= 2'b00;
             table_read        <= 1'b0;
             response_rdata    <= 32'd0;

@@ -32,6 +32,16 @@ module ilv_switch_setting (
     localparam int LATENCY_TAP  = 11;   // A-1, before a following pass can start
 
     // ========================================================================
+    // Local reset
+    // ========================================================================
+
+    logic reset_q;
+
+    always_ff @(posedge clk) begin
+        reset_q <= reset_n;
+    end
+
+    // ========================================================================
     // Tag transport
     // ========================================================================
 
@@ -43,14 +53,16 @@ module ilv_switch_setting (
         assign tag_words[6*p +: 6] = {tag_valid[p], tag_bank[5*p +: 5]};
     end
 
+    // Only the valid bits are reset, because a bank tag is read only beside
+    // its valid bit.
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
-            tag_relay  <= '0;
-            tag_centre <= '0;
-        end else begin
-            tag_relay  <= tag_words;
-            tag_centre <= tag_relay;
-        end
+        tag_relay  <= tag_words;
+        tag_centre <= tag_relay;
+        if (!reset_q)
+            for (int p = 0; p < 32; p++) begin
+                tag_relay[6*p+5]  <= 1'b0;
+                tag_centre[6*p+5] <= 1'b0;
+            end
     end
 
     // ========================================================================
@@ -79,12 +91,17 @@ module ilv_switch_setting (
     end
 
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
-            half_words    <= '0;
+        half_words <= first_words[5];
+        if (!reset_q)
+            for (int p = 0; p < 32; p++)
+                half_words[6*p+5] <= 1'b0;
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset_q) begin
             half_settings <= '0;
             half_conflict <= 1'b0;
         end else begin
-            half_words    <= first_words[5];
             half_settings <= {first_setting[4], first_setting[3], first_setting[2], first_setting[1], first_setting[0]};
             half_conflict <= |first_conflict;
         end
@@ -130,7 +147,7 @@ module ilv_switch_setting (
     logic        routed_flag;
 
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_q) begin
             routed_lane   <= '0;
             routed_middle <= '0;
             routed_bank   <= '0;
@@ -165,7 +182,7 @@ module ilv_switch_setting (
     end
 
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_q) begin
             return_lane     <= '0;
             return_bank     <= '0;
             return_active   <= '0;
@@ -193,7 +210,7 @@ module ilv_switch_setting (
     logic [47:0] middle_pipe [MIDDLE_DELAY];
 
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_q) begin
             for (int i = 0; i < MIDDLE_DELAY; i++)
                 middle_pipe[i] <= '0;
         end else begin
@@ -215,7 +232,7 @@ module ilv_switch_setting (
 
     // Latency and first entry of the pass at the line input
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_q) begin
             start_pipe     <= '0;
             replay_latency <= 5'd0;
         end else begin
@@ -232,18 +249,25 @@ module ilv_switch_setting (
     logic [47:0] replay_out;
 
     always_ff @(posedge clk) begin
-        if (!reset_n)
+        if (!reset_q)
             replay_in <= '0;
         else
             replay_in <= middle_read;
     end
 
+    // Each line takes its own copy of the reset beside its SRAM
     for (genvar n = 0; n < 2; n++) begin : g_line
+        logic line_reset_q;
+
+        always_ff @(posedge clk) begin
+            line_reset_q <= reset_n;
+        end
+
         ilv_delay_line #(
             .WIDTH (24)
         ) u_line (
             .clk        (clk),
-            .reset_n    (reset_n),
+            .reset_n    (line_reset_q),
             .pass_first (pass_first),
             .latency    (replay_latency),
             .data_in    (replay_in[24*n +: 24]),
@@ -255,7 +279,7 @@ module ilv_switch_setting (
     logic [47:0] tail_pipe [TAIL_DELAY];
 
     always_ff @(posedge clk) begin
-        if (!reset_n) begin
+        if (!reset_q) begin
             for (int i = 0; i < TAIL_DELAY; i++)
                 tail_pipe[i] <= '0;
         end else begin

@@ -123,6 +123,25 @@ module jerboa_ilv (
     logic         status_locked;
 
     // ========================================================================
+    // Scan port stages
+    // ========================================================================
+
+    // One plain flop on clk at each end of quadrant chains 0 to 31, beside
+    // its port, so that no scan port path crosses the spine in one cycle.
+    // The scan swap leaves out flops named scan_port_in[k]_reg and
+    // scan_out[k]_reg, so they stay shift stages off the top's own chains.
+    logic [31:0] scan_port_in;
+    logic [31:0] scan_port_out;
+    logic [31:0] quad_scan_out;
+
+    always_ff @(posedge clk) begin
+        scan_port_in  <= scan_in[31:0];
+        scan_port_out <= quad_scan_out;
+    end
+
+    assign scan_out[31:0] = scan_port_out;
+
+    // ========================================================================
     // Quadrants
     // ========================================================================
 
@@ -131,8 +150,8 @@ module jerboa_ilv (
         .reset_n         (rst_sync_n),
         .quad_index      (2'd0),
         .scan_en         (scan_en),
-        .scan_in         (scan_in[7:0]),
-        .scan_out        (scan_out[7:0]),
+        .scan_in         (scan_port_in[7:0]),
+        .scan_out        (quad_scan_out[7:0]),
         .lane_rd_data    (lane_rd_data[127:0]),
         .lane_rd_valid   (lane_rd_valid[7:0]),
         .lane_wr_data    (lane_wr_data[127:0]),
@@ -172,8 +191,8 @@ module jerboa_ilv (
         .reset_n         (rst_sync_n),
         .quad_index      (2'd1),
         .scan_en         (scan_en),
-        .scan_in         (scan_in[15:8]),
-        .scan_out        (scan_out[15:8]),
+        .scan_in         (scan_port_in[15:8]),
+        .scan_out        (quad_scan_out[15:8]),
         .lane_rd_data    (lane_rd_data[255:128]),
         .lane_rd_valid   (lane_rd_valid[15:8]),
         .lane_wr_data    (lane_wr_data[255:128]),
@@ -213,8 +232,8 @@ module jerboa_ilv (
         .reset_n         (rst_sync_n),
         .quad_index      (2'd2),
         .scan_en         (scan_en),
-        .scan_in         (scan_in[23:16]),
-        .scan_out        (scan_out[23:16]),
+        .scan_in         (scan_port_in[23:16]),
+        .scan_out        (quad_scan_out[23:16]),
         .lane_rd_data    (lane_rd_data[383:256]),
         .lane_rd_valid   (lane_rd_valid[23:16]),
         .lane_wr_data    (lane_wr_data[383:256]),
@@ -254,8 +273,8 @@ module jerboa_ilv (
         .reset_n         (rst_sync_n),
         .quad_index      (2'd3),
         .scan_en         (scan_en),
-        .scan_in         (scan_in[31:24]),
-        .scan_out        (scan_out[31:24]),
+        .scan_in         (scan_port_in[31:24]),
+        .scan_out        (quad_scan_out[31:24]),
         .lane_rd_data    (lane_rd_data[511:384]),
         .lane_rd_valid   (lane_rd_valid[31:24]),
         .lane_wr_data    (lane_wr_data[511:384]),

@@ -126,6 +126,8 @@ module reset_sim_tb;
                 note_unknown("cmd_error");
             if ($isunknown(lane_rd_valid))
                 note_unknown("lane_rd_valid");
+            if ($isunknown(scan_out))
+                note_unknown("scan_out");
         end
 
     always @(negedge reg_clk)

@@ -41,18 +41,21 @@ mkdir -p "$out_dir"
 # Chain lengths
 # ----------------------------------------------------------------------------
 
-# Quadrant chain k is chain 8q + k at the top (integration notes, section 3).
+# One line a chain: its number, its length in flops and the number of scan
+# flops on it, each of which inverts. Quadrant chain k is chain 8q + k at the
+# top (integration notes, section 3), and there it also passes the top's two
+# port stages, which do not invert.
 lengths=$out_dir/lengths.txt
 case $top in
     ilv_quadrant)
-        awk '$1 == "chain" { print $2, $NF }' "$quadrant_chains" > "$lengths"
+        awk '$1 == "chain" { print $2, $NF, $NF }' "$quadrant_chains" > "$lengths"
         define=""
         ;;
     jerboa_ilv)
         [ -n "$top_chains" ] || fail "the top needs its own chain report"
         {
-            awk '$1 == "chain" { for (q = 0; q < 4; q++) print 8 * q + $2, $NF }' "$quadrant_chains"
-            awk '$1 == "chain" { print $2, $NF }' "$top_chains"
+            awk '$1 == "chain" { for (q = 0; q < 4; q++) print 8 * q + $2, $NF + 2, $NF }' "$quadrant_chains"
+            awk '$1 == "chain" { print $2, $NF, $NF }' "$top_chains"
         } > "$lengths"
         define=-DTOP_LEVEL
         ;;

@@ -39,6 +39,7 @@ module scan_shift_tb;
 `endif
 
     int          length [CHAINS];
+    int          inverting [CHAINS];
     bit          sent [CHAINS][LONGEST + WINDOW];
     int unsigned state [CHAINS];
     int          errors [CHAINS];
@@ -51,20 +52,25 @@ module scan_shift_tb;
         int    file;
         int    chain;
         int    count;
+        int    scan_flops;
         int    cycles;
         int    failed;
         int    n;
 
-        foreach (length[c])
-            length[c] = 0;
+        foreach (length[c]) begin
+            length[c]    = 0;
+            inverting[c] = 0;
+        end
         if (!$value$plusargs("lengths=%s", path))
             $fatal(1, "no +lengths file");
         file = $fopen(path, "r");
         if (file == 0)
             $fatal(1, "cannot read %s", path);
-        while ($fscanf(file, "%d %d", chain, count) == 2)
-            if (chain >= 0 && chain < CHAINS)
-                length[chain] = count;
+        while ($fscanf(file, "%d %d %d", chain, count, scan_flops) == 3)
+            if (chain >= 0 && chain < CHAINS) begin
+                length[chain]    = count;
+                inverting[chain] = scan_flops;
+            end
         $fclose(file);
 
         // A pseudo-random pattern for each chain, from its own seed
@@ -81,8 +87,8 @@ module scan_shift_tb;
             $fatal(1, "a chain is longer than %0d flops", LONGEST);
 
         // Shift. After edge k a chain of n flops shows the bit sent before
-        // edge k - n + 1, inverted when n is odd, because each scan flop
-        // drives the next one from QN.
+        // edge k - n + 1, inverted when it holds an odd number of scan flops,
+        // because each scan flop drives the next one from QN.
         for (int k = 0; k < cycles; k++) begin
             foreach (state[c]) begin
                 state[c] ^= state[c] << 13;
@@ -97,7 +103,7 @@ module scan_shift_tb;
                 n = length[c];
                 if (n > 0 && k >= n - 1 && k < n - 1 + WINDOW) begin
                     compared[c]++;
-                    if (scan_out[c] !== (sent[c][k - n + 1] ^ n[0])) begin
+                    if (scan_out[c] !== (sent[c][k - n + 1] ^ inverting[c][0])) begin
                         if (errors[c] == 0)
                             first_error[c] = k;
                         errors[c]++;
@@ -121,7 +127,7 @@ module scan_shift_tb;
                 $display("chain %2d  %5d flops  %0d of %0d bits wrong from cycle %0d  FAIL",
                          c, length[c], errors[c], WINDOW, first_error[c]);
                 failed++;
-            end else if (length[c] % 2) begin
+            end else if (inverting[c] % 2) begin
                 $display("chain %2d  %5d flops  %0d bits out after %0d cycles, inverted  PASS",
                          c, length[c], WINDOW, length[c]);
             end else begin
