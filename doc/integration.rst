@@ -122,7 +122,9 @@ In the scan shift mode every clock runs at 10 ns and every port has a delay of
 mode and low in functional mode. The block has 40 scan chains: 0 to 7 in
 ``u_quad_nw``, 8 to 15 in ``u_quad_ne``, 16 to 23 in ``u_quad_sw``, 24 to 31 in
 ``u_quad_se`` and 32 to 39 in the top, each from ``scan_in[k]`` to
-``scan_out[k]``.
+``scan_out[k]``. Chains 0 to 31 pass one flop of the top after ``scan_in[k]``
+and one before ``scan_out[k]``, so each is two flops longer than its chain in
+the quadrant. These two flops do not invert the shifted data.
 
 The block's clock tree runs from the ``clk`` pin on the west edge to every
 register of both levels. The Liberty view gives the latency from ``clk`` to the
@@ -188,5 +190,5 @@ below are open.
 - Timing, power and drop figures rest on the SRAMs' typical-only views and
   are estimates.
 - The drop at the top rests on the bump assumption of section 5.
-- The register crossing relies on the ``clk`` period staying under about
-  twice the ``reg_clk`` period.
+- The register crossing relies on the ``clk`` period staying under the
+  ``reg_clk`` period.

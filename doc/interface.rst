@@ -336,8 +336,8 @@ write-back is suppressed, ``FLAG_COUNT`` increments and the command ends with
 
 Let edge a be the edge that accepts a command. A pass of S steps has S times
 32/``RECURSION_UNITS`` slots, one a cycle, and slot n of a pass serves step
-n div (32/``RECURSION_UNITS``). With 32 recursion units (the built value) a slot
-is a step. The cycles below hold for every mode, kind and lane count, with t
+n div (32/``RECURSION_UNITS``). With 16 recursion units (the built value) a step
+takes two slots. The cycles below hold for every mode, kind and lane count, with t
 counting slots.
 
 ==============================  =================================================================
@@ -355,7 +355,7 @@ Lane l drives ``lane_wr_data`` and ``lane_wr_valid`` for a slot exactly L cycles
 after the cycle in which it saw ``lane_rd_valid`` for that slot. The written word
 reaches the macro at edge R0 + t + L + 6. The next pass reads nothing before all
 writes of the last pass have reached the macros, so back-to-back passes at
-L = 32 and W = 192 start 236 cycles apart. A command can be accepted while the
+L = 32 and W = 192 (384 slots) start 428 cycles apart. A command can be accepted while the
 previous pass runs (one command is queued). Commands complete in order. An
 invalid command raises ``cmd_done`` and ``cmd_error`` at edge a + 3, or one
 edge after the ``cmd_done`` of the command before it if that is later.
