@@ -255,19 +255,12 @@ module ilv_switch_setting (
             replay_in <= middle_read;
     end
 
-    // Each line takes its own copy of the reset beside its SRAM
     for (genvar n = 0; n < 2; n++) begin : g_line
-        logic line_reset_q;
-
-        always_ff @(posedge clk) begin
-            line_reset_q <= reset_n;
-        end
-
         ilv_delay_line #(
             .WIDTH (24)
         ) u_line (
             .clk        (clk),
-            .reset_n    (line_reset_q),
+            .reset_n    (reset_q),
             .pass_first (pass_first),
             .latency    (replay_latency),
             .data_in    (replay_in[24*n +: 24]),
