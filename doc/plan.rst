@@ -569,7 +569,7 @@ The planned sizes were 26,000 cells for each quadrant and 16,000 for the top,
 RTL, at commit 1af171a, gave 39,348 cells a quadrant with 32 recursion units
 and 34,620 with 16, and 26,529 at the top. Sixteen units come nearest the
 planned quadrant, so ``RECURSION_UNITS`` is set to 16, and the planned size is
-replaced by the measured one. The synthesis of both levels at commit c5b33e6,
+replaced by the measured one. The synthesis of both levels at commit 6b52b80,
 which also resets only the registers that need it (section 11.2), gave the
 figures listed below (runs/cell_counts.txt, written by flow/synth.tcl).
 
@@ -577,8 +577,8 @@ figures listed below (runs/cell_counts.txt, written by flow/synth.tcl).
 Level                               Cells     Flops   Area um2   Cluster cells
 ==================================  ========  ======  =========  ============
 ``ilv_quadrant``, 16 units          32,590    5,439   4,234      130,360
-``jerboa_ilv``                      24,994    4,930   3,181      24,994
-Cluster                                                          155,354
+``jerboa_ilv``                      24,993    4,930   3,181      24,993
+Cluster                                                          155,353
 ==================================  ========  ======  =========  ============
 
 The cluster holds about 155,000 cells and its 79 macros. The lane recursions
@@ -591,7 +591,7 @@ the floorplan is sized from the synthesized area.
 With 16 units a pass of W steps takes 2W cycles, so a half-iteration at
 K = 6,144 (W = 192) takes 384 cycles plus a fill of L + 12 cycles between
 passes, 44 cycles at L = 32 against the goal of at most 64. The bench's
-workload run at commit c5b33e6 measures 428 cycles from start to start
+workload run at commit 6b52b80 measures 428 cycles from start to start
 (``halfiter_cycles``).
 
 11. Clocks and resets
@@ -929,18 +929,28 @@ top. From this point every change to rtl/ names its reason in its commit
 message: a report, a row of the review table or a failing test.
 
 One change followed the review of the first full pass (runs 17 to 25), at
-commit c5b33e6. ``RECURSION_UNITS`` is set to 16, the size nearest the plan
-(section 10). Registers reset only where their state needs it, from a copy of
-the reset beside each unit, because the main reset reached the middle
-subnetworks' data registers across the spine in one cycle (section 11.2).
-Chains 0 to 31 take a port stage at each end, because their ports reached the
-quadrants across the spine in one cycle (section 11.3). Each bank recursion
-copies the pass terms of ``u_control`` beside itself, because the window
-reached the far banks' recursions in one cycle, and an assertion shows that
-the copies equal their sources whenever a step uses them. At that commit the
-sign-off command's bench passes every run at both levels but
-``test=collide``, which fails its own check that the row-collision
-pass drops a read, at 16 units on the RTL before the change as well, because
-its crafted pass places reads and write-backs on one row for one step a
-cycle. Coverage and mutants need every run to pass, so neither check has
-judged this commit.
+commits c5b33e6 and 6b52b80. ``RECURSION_UNITS`` is set to 16, the size
+nearest the plan (section 10). Registers reset only where their state needs
+it, from a copy of the reset beside each unit, because the main reset reached
+the middle subnetworks' data registers across the spine in one cycle (section
+11.2). Chains 0 to 31 take a port stage at each end, because their ports
+reached the quadrants across the spine in one cycle (section 11.3). Each bank
+recursion copies the pass terms of ``u_control`` beside itself, because the
+window reached the far banks' recursions in one cycle, and an assertion shows
+that the copies equal their sources whenever a step uses them.
+
+The sign-off command's bench passes every run at both levels except
+``test=collide``, which fails its own check that the row-collision pass drops
+a read. It fails in the same way at 16 units on the RTL before the change,
+because its crafted pass places reads and write-backs on one row for one step
+a cycle. Coverage and mutants need every run to pass, so the sign-off command
+has not judged them on this RTL. A run of the same checks at commit c5b33e6
+with ``test=collide`` left out of the bench list gives the figures below, as
+the mutants caught of those drawn over all modules and in control logic.
+
+================  ==========  ==========  ========  ========
+Level             Lines       Branches    Mutants   Control
+================  ==========  ==========  ========  ========
+``ilv_quadrant``  495 of 495  164 of 164  27 of 30  18 of 20
+``jerboa_ilv``    874 of 874  313 of 314  27 of 30  16 of 20
+================  ==========  ==========  ========  ========

@@ -24,8 +24,8 @@ runs/jerboa_ilv_signoff.txt, and every miss stands in signoff/pending.
 | quadrant utilization | 53% at the start | 48.8% at the floorplan (fails: set lower for routability, specification section 8.5), 54.9% final | 17 |
 | plain channels | at most 12 um | 4.04 to 6.05 um | 25 |
 | bank read to lane, lane to bank write | at most 6 cycles each | 6 and 6, asserted in every bench run | sign-off bench, run 17 |
-| size | about 155,000 cells and 79 SRAM macros (specification, section 10) | 155,354 cells (4 x 32,590 + 24,994) after synthesis with 16 recursion units, 79 macros | runs/cell_counts.txt, commit c5b33e6 |
-| half-iteration at K = 6,144, L = 32 | 384 cycles plus a fill of at most 64 | fill 44 (428 cycles start to start, 16 recursion units) | sign-off bench at commit c5b33e6 |
+| size | about 155,000 cells and 79 SRAM macros (specification, section 10) | 155,353 cells (4 x 32,590 + 24,993) after synthesis with 16 recursion units, 79 macros | runs/cell_counts.txt, commit 6b52b80 |
+| half-iteration at K = 6,144, L = 32 | 384 cycles plus a fill of at most 64 | fill 44 (428 cycles start to start, 16 recursion units) | sign-off bench at commit 6b52b80 |
 
 ## Build and test
 
