@@ -29,3 +29,11 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline: cells and macros at the 53% start utilization of the requirements,
+# at 16 recursion units (synthesized cells about 4,410 um2, macros 4,801 um2),
+# in the floorplan's aspect ratio with its 1.08 um margin. The bound allows a
+# start one point lower (52%).
+[[goal]]
+figure = "die_area_um2"
+max = 18600

@@ -88,3 +88,10 @@ max = 64
 figure = "bench_recursion_units"
 min = 16
 max = 32
+
+# Outline: four quadrants at the 53% start utilization (die 145 x 126 um each,
+# at most 18,600 um2), a spine of 60.2 um and plain channels, near square.
+# The bound allows quadrants started one point lower (52%).
+[[goal]]
+figure = "die_area_um2"
+max = 100000
