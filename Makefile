@@ -203,3 +203,4 @@ check-floorplan: $(Q)/3_3_place_gp.checked
 -include flow/backend.mk
 -include flow/checks.mk
 -include flow/signoff.mk
+-include flow/handoff.mk
