@@ -4,7 +4,8 @@
 
 # Databases from the environment: QUADRANT_FLOORPLAN (the quadrant's
 # floorplan), QUADRANT_DB and TOP_DB (the final ones). QUADRANT_SETTINGS is
-# the quadrant's flow settings.
+# the quadrant's flow settings. PIN_DIR holds the hand-off pin orders, and
+# TARGETS_ONLY=pins checks the pins of the top alone.
 
 set failures 0
 
@@ -42,44 +43,16 @@ set growth            0.12
 set channel_limit     12.0
 set slvt_limit        0.28
 
-source $::env(QUADRANT_SETTINGS)
-set floorplan_block [load_block QUADRANT_FLOORPLAN]
-set quadrant_block  [load_block QUADRANT_DB]
-set top_block       [load_block TOP_DB]
-
-# --------------------------------------------------------------------------
-# Quadrant utilization
-# --------------------------------------------------------------------------
-
-# Cells, taps and macros over the core. Fillers are left out, since a
-# finished database fills every free site with them.
-proc utilization {block} {
-    set used 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[string match FILLER* [$master getName]]} {
-            continue
-        }
-        set used [expr {$used + [um $block [$master getWidth]] * [um $block [$master getHeight]]}]
-    }
-    set core [$block getCoreArea]
-    return [expr {$used / ([um $block [$core dx]] * [um $block [$core dy]])}]
+set only_pins [expr {[info exists ::env(TARGETS_ONLY)] && $::env(TARGETS_ONLY) eq "pins"}]
+if {!$only_pins} {
+    source $::env(QUADRANT_SETTINGS)
+    set floorplan_block [load_block QUADRANT_FLOORPLAN]
+    set quadrant_block  [load_block QUADRANT_DB]
 }
-
-set start [utilization $floorplan_block]
-item "quadrant utilization at floorplan" \
-    [format "%.1f%%, target %.0f%%, flow setting %.0f%%" [expr {100 * $start}] \
-        [expr {100 * $start_utilization}] [expr {100 * $core_utilization}]] \
-    [expr {abs($start - $start_utilization) <= 0.01 && abs($core_utilization - $start_utilization) < 1e-6}]
-
-set final [utilization $quadrant_block]
-item "quadrant utilization final" \
-    [format "%.1f%%, at most %.0f%%" [expr {100 * $final}] \
-        [expr {100 * ($core_utilization + $growth)}]] \
-    [expr {$final <= $core_utilization + $growth + 1e-6}]
+set top_block [load_block TOP_DB]
 
 # --------------------------------------------------------------------------
-# Plain channels of the top
+# Quadrant placements
 # --------------------------------------------------------------------------
 
 set die [$top_block getDieArea]
@@ -92,52 +65,91 @@ foreach name {u_quad_nw u_quad_ne u_quad_sw u_quad_se} {
     set box($name) [$inst getBBox]
 }
 
-# The spine between the rows holds logic and SRAMs and is no plain channel.
-foreach {channel width} [list \
-        "north row channel" [expr {[$box(u_quad_ne) xMin] - [$box(u_quad_nw) xMax]}] \
-        "south row channel" [expr {[$box(u_quad_se) xMin] - [$box(u_quad_sw) xMax]}] \
-        "west strip"  [expr {max([$box(u_quad_nw) xMin], [$box(u_quad_sw) xMin]) - [$die xMin]}] \
-        "east strip"  [expr {[$die xMax] - min([$box(u_quad_ne) xMax], [$box(u_quad_se) xMax])}] \
-        "north strip" [expr {[$die yMax] - min([$box(u_quad_nw) yMax], [$box(u_quad_ne) yMax])}] \
-        "south strip" [expr {max([$box(u_quad_sw) yMin], [$box(u_quad_se) yMin]) - [$die yMin]}]] {
-    set width [um $top_block $width]
-    item "top $channel" [format "%.2f um, at most %.0f um" $width $channel_limit] \
-        [expr {$width <= $channel_limit}]
-}
+# Floorplan, utilization and threshold targets, left out for the pins alone
+if {!$only_pins} {
+    # --------------------------------------------------------------------------
+    # Quadrant utilization
+    # --------------------------------------------------------------------------
 
-# --------------------------------------------------------------------------
-# SLVT share
-# --------------------------------------------------------------------------
-
-# Physical-only cells (taps, fillers, decaps) have no logic and do not count.
-proc flavour_counts {block} {
-    set cells 0
-    set slvt  0
-    foreach inst [$block getInsts] {
-        set name [[$inst getMaster] getName]
-        if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
-            continue
+    # Cells, taps and macros over the core. Fillers are left out, since a
+    # finished database fills every free site with them.
+    proc utilization {block} {
+        set used 0.0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[string match FILLER* [$master getName]]} {
+                continue
+            }
+            set used [expr {$used + [um $block [$master getWidth]] * [um $block [$master getHeight]]}]
         }
-        incr cells
-        if {[string match *_ASAP7_75t_SL $name]} {
-            incr slvt
-        }
+        set core [$block getCoreArea]
+        return [expr {$used / ([um $block [$core dx]] * [um $block [$core dy]])}]
     }
-    return [list $cells $slvt]
+
+    set start [utilization $floorplan_block]
+    item "quadrant utilization at floorplan" \
+        [format "%.1f%%, target %.0f%%, flow setting %.0f%%" [expr {100 * $start}] \
+            [expr {100 * $start_utilization}] [expr {100 * $core_utilization}]] \
+        [expr {abs($start - $start_utilization) <= 0.01 && abs($core_utilization - $start_utilization) < 1e-6}]
+
+    set final [utilization $quadrant_block]
+    item "quadrant utilization final" \
+        [format "%.1f%%, at most %.0f%%" [expr {100 * $final}] \
+            [expr {100 * ($core_utilization + $growth)}]] \
+        [expr {$final <= $core_utilization + $growth + 1e-6}]
+
+    # --------------------------------------------------------------------------
+    # Plain channels of the top
+    # --------------------------------------------------------------------------
+
+    # The spine between the rows holds logic and SRAMs and is no plain channel.
+    foreach {channel width} [list \
+            "north row channel" [expr {[$box(u_quad_ne) xMin] - [$box(u_quad_nw) xMax]}] \
+            "south row channel" [expr {[$box(u_quad_se) xMin] - [$box(u_quad_sw) xMax]}] \
+            "west strip"  [expr {max([$box(u_quad_nw) xMin], [$box(u_quad_sw) xMin]) - [$die xMin]}] \
+            "east strip"  [expr {[$die xMax] - min([$box(u_quad_ne) xMax], [$box(u_quad_se) xMax])}] \
+            "north strip" [expr {[$die yMax] - min([$box(u_quad_nw) yMax], [$box(u_quad_ne) yMax])}] \
+            "south strip" [expr {max([$box(u_quad_sw) yMin], [$box(u_quad_se) yMin]) - [$die yMin]}]] {
+        set width [um $top_block $width]
+        item "top $channel" [format "%.2f um, at most %.0f um" $width $channel_limit] \
+            [expr {$width <= $channel_limit}]
+    }
+
+    # --------------------------------------------------------------------------
+    # SLVT share
+    # --------------------------------------------------------------------------
+
+    # Physical-only cells (taps, fillers, decaps) have no logic and do not count.
+    proc flavour_counts {block} {
+        set cells 0
+        set slvt  0
+        foreach inst [$block getInsts] {
+            set name [[$inst getMaster] getName]
+            if {[[$inst getMaster] isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} $name]} {
+                continue
+            }
+            incr cells
+            if {[string match *_ASAP7_75t_SL $name]} {
+                incr slvt
+            }
+        }
+        return [list $cells $slvt]
+    }
+
+    lassign [flavour_counts $quadrant_block] quadrant_cells quadrant_slvt
+    lassign [flavour_counts $top_block] top_cells top_slvt
+    foreach {level cells slvt} [list \
+            quadrant $quadrant_cells $quadrant_slvt \
+            top $top_cells $top_slvt \
+            assembled [expr {4 * $quadrant_cells + $top_cells}] [expr {4 * $quadrant_slvt + $top_slvt}]] {
+        set share [expr {$cells ? double($slvt) / $cells : 1.0}]
+        item "SLVT share $level" \
+            [format "%.1f%% (%d of %d cells), at most %.0f%%" [expr {100 * $share}] $slvt $cells \
+                [expr {100 * $slvt_limit}]] \
+            [expr {$cells > 0 && $share <= $slvt_limit}]
+    }
 }
 
-lassign [flavour_counts $quadrant_block] quadrant_cells quadrant_slvt
-lassign [flavour_counts $top_block] top_cells top_slvt
-foreach {level cells slvt} [list \
-        quadrant $quadrant_cells $quadrant_slvt \
-        top $top_cells $top_slvt \
-        assembled [expr {4 * $quadrant_cells + $top_cells}] [expr {4 * $quadrant_slvt + $top_slvt}]] {
-    set share [expr {$cells ? double($slvt) / $cells : 1.0}]
-    item "SLVT share $level" \
-        [format "%.1f%% (%d of %d cells), at most %.0f%%" [expr {100 * $share}] $slvt $cells \
-            [expr {100 * $slvt_limit}]] \
-        [expr {$cells > 0 && $share <= $slvt_limit}]
-}
 
 # --------------------------------------------------------------------------
 # Pins
@@ -266,6 +278,89 @@ foreach name {u_quad_nw u_quad_ne u_quad_sw u_quad_se} {
     } else {
         item "quadrant pins $name" "lanes $outer in order, other ports $spine" 1
     }
+}
+
+# --------------------------------------------------------------------------
+# Hand-off pin orders
+# --------------------------------------------------------------------------
+
+# Every row of the pin-order files lies on the requirements' edge for its
+# port and agrees with the top's database, every signal port has one row,
+# lanes ascend from west to east, and the soft-bit bus keeps one bit order
+# on the west and east edges.
+if {[info exists ::env(PIN_DIR)]} {
+    set listed [dict create]
+    foreach owner {lanes harq command} {
+        set path $::env(PIN_DIR)/$owner.csv
+        if {![file readable $path]} {
+            item "pin orders $owner" "missing $path" 0
+            continue
+        }
+        set file [open $path]
+        set lines [split [string trim [read $file]] \n]
+        close $file
+        set problems {}
+        set spans [dict create north {} south {}]
+        set bit_order [dict create west {} east {}]
+        foreach line [lrange $lines 2 end] {
+            lassign [split $line ,] port bus bit lane edge order direction layer x y
+            dict incr listed $port
+            set want west
+            if {$lane ne ""} {
+                set want [expr {$lane < 16 ? "north" : "south"}]
+            } elseif {[string match softbit_out_* $port]} {
+                set want east
+            }
+            set bterm [$top_block findBTerm $port]
+            if {$edge ne $want} {
+                lappend problems "$port on $edge, wants $want"
+            } elseif {$bterm eq "NULL"} {
+                lappend problems "$port not in the database"
+            } elseif {[edge_of [$bterm getBBox] $die] ne $edge
+                    || abs([um $top_block [expr {([[$bterm getBBox] xMin] + [[$bterm getBBox] xMax]) / 2}]] - $x) > 0.001
+                    || abs([um $top_block [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]] - $y) > 0.001} {
+                lappend problems "$port moved since the file was written"
+            }
+            if {$lane ne "" && $edge in {north south}} {
+                set side_spans [dict get $spans $edge]
+                add_span side_spans $lane $x
+                dict set spans $edge $side_spans
+            }
+            if {$bus in {softbit_in_data softbit_out_data}} {
+                dict lappend bit_order $edge [list $y $bit]
+            }
+        }
+        if {$owner eq "lanes"} {
+            foreach side {north south} {
+                set order [lanes_in_order [dict get $spans $side]]
+                if {$order ne ""} {
+                    lappend problems "$side: $order"
+                }
+            }
+        }
+        if {$owner eq "harq"} {
+            set west [lmap entry [lsort -real -index 0 [dict get $bit_order west]] {lindex $entry 1}]
+            set east [lmap entry [lsort -real -index 0 [dict get $bit_order east]] {lindex $entry 1}]
+            if {[llength $west] != 512 || $west ne $east} {
+                lappend problems "soft-bit data: [llength $west] bits west, [llength $east] east, orders differ"
+            }
+        }
+        if {[llength $problems] > 0} {
+            item "pin orders $owner" "[llength $problems] wrong, first [lindex $problems 0]" 0
+        } else {
+            item "pin orders $owner" "[expr {[llength $lines] - 2}] pins on their edges" 1
+        }
+    }
+    set unlisted {}
+    foreach bterm [$top_block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
+            lappend unlisted [$bterm getName]
+        }
+    }
+    set repeated [dict keys [dict filter $listed value 2*]]
+    item "pin orders complete" \
+        "[llength $unlisted] ports unlisted, [llength $repeated] listed twice" \
+        [expr {[llength $unlisted] == 0 && [llength $repeated] == 0}]
 }
 
 puts [expr {$failures ? "TARGETS FAIL: $failures items" : "TARGETS PASS"}]
