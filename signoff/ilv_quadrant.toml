@@ -103,3 +103,39 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched by placement after synthesis"
+
+# ----------------------------------------------------------------------------
+# Hand-off views, committed and rebuilt by make views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/ilv_quadrant/*.lef"
+built     = "build/views/ilv_quadrant/*.lef"
+
+[[rebuilt]]
+committed = "views/ilv_quadrant/*.lib"
+built     = "build/views/ilv_quadrant/*.lib"
+
+[[rebuilt]]
+committed = "views/ilv_quadrant/*.sdc"
+built     = "build/views/ilv_quadrant/*.sdc"
+
+[[rebuilt]]
+committed = "views/budgets/*"
+built     = "build/views/budgets/*"
+
+# ----------------------------------------------------------------------------
+# Faults of the design reviews
+# ----------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/cases/fault_replay_no_mask.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_word_select.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_write_valid.patch"
+fails = "bench"

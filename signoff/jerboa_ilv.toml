@@ -134,3 +134,52 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched by placement after synthesis"
+
+# ----------------------------------------------------------------------------
+# Hand-off views, committed and rebuilt by make views
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/jerboa_ilv/*.lef"
+built     = "build/views/jerboa_ilv/*.lef"
+
+[[rebuilt]]
+committed = "views/jerboa_ilv/*.lib"
+built     = "build/views/jerboa_ilv/*.lib"
+
+[[rebuilt]]
+committed = "views/jerboa_ilv/*.sdc"
+built     = "build/views/jerboa_ilv/*.sdc"
+
+[[rebuilt]]
+committed = "views/pins/*.csv"
+built     = "build/views/pins/*.csv"
+
+# ----------------------------------------------------------------------------
+# Faults of the design reviews and the floorplan
+# ----------------------------------------------------------------------------
+
+[[fault]]
+patch = "tests/cases/fault_replay_no_mask.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_word_select.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_write_valid.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_parameter_copy.patch"
+fails = "bench"
+
+# One north lane pin moved to the south edge, which the pin check of the
+# project's own targets script must find
+[[fault]]
+name    = "lane_pin_moved"
+build   = "CASE_DB=build/jerboa_ilv/$stage.odb CASE_OUT=build/jerboa_ilv/$stage.odb openroad -no_init -no_splash -exit tests/cases/targets_lane_pin_moved.tcl"
+command = "make check-pins TOP_STAGE=$stage"
+says    = "off the edge, first lane_rd_valid[3]"
+needs   = ["build/jerboa_ilv/$stage.odb"]
