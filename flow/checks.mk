@@ -118,15 +118,16 @@ check-skew: $(flat_inputs)
 	@failed=0; $(foreach corner,$(CORNERS),$(call flat_report,$(corner),func,\
 	    clock_skew,clock skew|PASS|FAIL|earliest|latest|^Error)) exit $$failed
 
+# The pin orders of the hand-off views are held to the same edges
 check-targets:
 	@mkdir -p $(CHECKS)
 	QUADRANT_FLOORPLAN=$(Q)/2_floorplan.odb QUADRANT_DB=$(Q)/$(CHECK_STAGE).odb \
-	    TOP_DB=$(T)/$(TOP_STAGE).odb QUADRANT_SETTINGS=$(QUADRANT_SETTINGS) \
+	    TOP_DB=$(T)/$(TOP_STAGE).odb QUADRANT_SETTINGS=$(QUADRANT_SETTINGS) PIN_DIR=$(BUILD)/views/pins \
 	    $(check_openroad) scripts/targets.tcl
 
 # Every check runs, and the verdict comes at the end
 own-checks:
-	@failed=""; for check in scan reset-sim flat-timing skew targets; do \
+	@failed=""; for check in scan reset-sim flat-timing skew targets handoff-sdc; do \
 	    $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
@@ -194,7 +195,7 @@ bad-targets:
 
 # Every bad input must fail its check
 own-checks-bad:
-	@failed=""; for check in scan reset-sim flat-timing skew targets; do \
+	@failed=""; for check in scan reset-sim flat-timing skew targets pins handoff-sdc; do \
 	    $(MAKE) --no-print-directory bad-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS BAD INPUTS NOT CAUGHT:$$failed"; exit 1; fi; \

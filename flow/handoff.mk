@@ -176,7 +176,7 @@ views: $(if $(filter all signoff,$(or $(MAKECMDGOALS),all)),quadrant top)
 
 # The small views into the committed folder
 VIEW_FILES = $(wildcard $(HQ)/*.lef $(HQ)/*.lib $(HQ)/*.sdc $(HT)/*.lef $(HT)/*.lib $(HT)/*.sdc \
-    $(HANDOFF)/budgets/budgets.toml $(HANDOFF)/pins/*.csv)
+    $(HANDOFF)/budgets/budgets.toml $(HANDOFF)/budgets/budgets_ports.csv $(HANDOFF)/pins/*.csv)
 
 views-update: views
 	@for file in $(VIEW_FILES); do \
@@ -223,7 +223,10 @@ $(PIN_ORDERS) &: scripts/pin_orders.tcl constraints/jerboa_ilv_func.sdc FORCE
 	    $(handoff_openroad) scripts/pin_orders.tcl > $(HANDOFF)/pins.log 2>&1 \
 	    || { tail -n 20 $(HANDOFF)/pins.log; exit 1; }; cat $(HANDOFF)/pins.log | grep pins; fi
 
-pin-orders: $(PIN_ORDERS)
+$(HANDOFF)/pins/tables.rst: $(PIN_ORDERS) scripts/pin_tables.py
+	python3 scripts/pin_tables.py $(HANDOFF)/pins $@
+
+pin-orders: $(PIN_ORDERS) $(HANDOFF)/pins/tables.rst
 
 .PHONY: budget-set pin-orders
 

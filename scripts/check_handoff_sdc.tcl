@@ -26,6 +26,16 @@ link_design $::env(DESIGN)
 read_spef [input_file SPEF]
 read_sdc [input_file SDC]
 
+# OpenSTA passes no rising edge through an ASAP7 clock gate whose SE pin is
+# held at 1, which would leave the gated registers untimed in shift mode.
+# Their SE pins are held at 0 instead, as in flat_timing.tcl.
+if {$mode eq "shift"} {
+    suppress_msg 1521
+    foreach gate [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
+        set_case_analysis 0 [get_pins [get_full_name $gate]/SE]
+    }
+}
+
 # --------------------------------------------------------------------------
 # Sign-off figures
 # --------------------------------------------------------------------------

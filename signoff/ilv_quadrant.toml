@@ -121,8 +121,8 @@ committed = "views/ilv_quadrant/*.sdc"
 built     = "build/views/ilv_quadrant/*.sdc"
 
 [[rebuilt]]
-committed = "views/budgets/*"
-built     = "build/views/budgets/*"
+committed = "views/budgets/budgets*"
+built     = "build/views/budgets/budgets*"
 
 # ----------------------------------------------------------------------------
 # Faults of the design reviews
