@@ -13,86 +13,238 @@ the hardened quadrant ``ilv_quadrant``. The ports and their behaviour are
 specified in the Jerboa-ILV interface specification. The floorplan, clocks and
 power grid are specified in the Jerboa-ILV specification.
 
+The figures below come from the runs named beside them in the Jerboa-ILV run
+table: run 17 for the quadrant, run 25 for the top (its routed database
+``6_final``, before the ECO round) and the project's own checks on both
+(runs/own_checks.txt). Both levels will be built again, so every figure
+that names a run is that run's and will change with the rebuild.
+
 1. Hand-off views
 =================
 
-Both levels are handed over with the views listed below. ``make handoff``
-collects them into ``build/handoff/jerboa_ilv/`` and
-``build/handoff/ilv_quadrant/``, with NAME standing for the level.
+``make views`` builds the views of both levels into ``build/views/NAME/`` from
+the final databases, and ``make`` builds them after both levels. The stage
+is that of the project's own checks (``TOP_STAGE=6_final`` takes the routed
+top before its ECO round). The small views are committed under ``views/``, each
+naming its generator in its first line, and the sign-off run of each level
+compares them with the ones just built. ``make views-update`` copies the
+built ones there.
 
-============  =========================  ==============================================
-View          Files                      Source
-============  =========================  ==============================================
-GDS           ``NAME.gds``               finishing stage of the level; the top's GDS
-                                         contains the quadrant's
-LEF           ``NAME.lef``               abstract of the routed database
-Liberty       ``NAME_CORNER.lib``        timing model of the routed database, written
-                                         one corner a session
-netlist       ``NAME.v``                 final netlist of the level's sign-off run
-SPEF          ``NAME_CORNER.spef``       parasitics extracted by the level's sign-off
-                                         run
-SDC           ``NAME_func.sdc``,         constraints of both modes, from
-              ``NAME_shift.sdc``         ``constraints/``
-============  =========================  ==============================================
+==============  =========================================  ==============================================
+View            Files                                      Source
+==============  =========================================  ==============================================
+GDS             ``NAME.gds``                               stream of the final database; the top's holds
+                                                           the four quadrant layouts
+GDS, top alone  ``jerboa_ilv_alone.gds``                   the top's stream with ``ilv_quadrant`` left as
+                                                           an empty cell
+LEF             ``NAME.lef`` (committed)                   abstract of the final database
+Liberty         ``NAME_slow.lib``, ``NAME_typical.lib``,   timing model of the final database with its
+                ``NAME_fast.lib`` (committed)              parasitics, one corner a session
+netlist         ``NAME.v``                                 final netlist of the level
+SPEF            ``NAME_slow.spef``, ``NAME_fast.spef``     parasitics extracted from the final layout
+SDC             ``NAME_func.sdc``, ``NAME_shift.sdc``      constraints of each mode, stand-alone
+                (committed)
+budget set      ``budgets/budgets.toml`` (committed)       section 5.2
+pin orders      ``pins/lanes.csv``, ``pins/harq.csv``,     section 3
+                ``pins/command.csv`` (committed)
+==============  =========================================  ==============================================
 
-CORNER is one of the ASAP7 corners: SS (0.63 V, 100 C) for setup, FF (0.77 V,
-0 C) for hold and TT (0.7 V, 25 C) for power. The quadrant's port budgets, which
-hold in all four placements, are given in section 7 of the Jerboa-ILV
-specification and in the quadrant's SDC. For a flat timing run, the top's
-netlist is linked with the quadrant's, and each quadrant SPEF is read with its
-instance path (for example ``u_quad_nw``).
+The corners are those of ASAP7: SS (0.63 V, 100 C) for setup, FF (0.77 V,
+0 C) for hold and TT (0.7 V, 25 C) for power. The kit's extraction rules have
+one corner, so the slow and the fast SPEF carry the same extraction, which
+each corner's Liberty scales. The Liberty views are written from an SDC
+without a driving cell, so that the clock port's arcs carry no assumed driver
+and the top's hold is not read better than flat timing gives it.
 
-2. Pins
+The hand-off SDC is the project's constraint file of the mode with the
+variables that depend on the layout resolved. Each port budget counts from a
+named register of the level, the one nearest the mean clock arrival at both
+SS and FF, and the file reads no other file. ``make check-handoff-sdc``
+loads each level's netlist, SPEF and SDC alone into OpenSTA at SS and FF and
+compares the worst setup and hold slack of each mode with the sign-off run's
+report. It fails on a difference over 2.0 ps, the room that one reference
+register for both corners leaves against the sign-off run's choice for each
+corner. In shift mode it holds the clock gates' test enable at 0, as the flat
+timing check does, because OpenSTA passes no clock edge through an ASAP7 gate
+whose test enable is held at 1.
+
+On the databases of runs 17 and 25 the check agrees within 0.8 ps for the
+quadrant and for the top's shift mode. The top's functional mode reads -229.4
+ps of setup at SS against the run's -32.8 ps, on the release of ``rst_n`` at
+the register port's main-reset flag: the constraints have kept that path's
+crossing bound since run 25, whose SDC made it false. Generated from the
+constraints of run 25, the hand-off SDC agrees within 0.5 ps, so the check
+passes again after the top's next sign-off run.
+
+The built files of the databases of runs 17 and 25 have the sizes listed
+below. The GDS, SPEF and netlists are built, not committed.
+
+=========================  ============  =========================  ============
+Quadrant file              Size          Top file                   Size
+=========================  ============  =========================  ============
+``ilv_quadrant.gds``       83.4 MB       ``jerboa_ilv.gds``         205.2 MB
+                                         ``jerboa_ilv_alone.gds``   122.4 MB
+``ilv_quadrant.v``         9.5 MB        ``jerboa_ilv.v``           7.2 MB
+``ilv_quadrant_*.spef``    80.5 MB each  ``jerboa_ilv_*.spef``      94.7 MB each
+``ilv_quadrant.lef``       0.18 MB       ``jerboa_ilv.lef``         0.39 MB
+``ilv_quadrant_*.lib``     0.88 MB each  ``jerboa_ilv_*.lib``       1.92 MB each
+=========================  ============  =========================  ============
+
+For a flat timing run, the top's netlist is linked with the quadrant's, the
+top's SPEF is read first, and the quadrant SPEF is read once for each
+placement with its instance path (for example ``u_quad_nw``).
+
+2. Outline, abutment and layers
+===============================
+
+The die is 326.916 x 337.770 um. Two quadrants (155.412 x 134.730 um) stand
+above a horizontal spine of 60.21 um and two, mirrored in y, below it. The
+block's edge is the die edge of its LEF, and every cell row starts one row and
+four sites inside it, so a neighbour may abut the block on any edge. The strips
+between the die edge and the quadrants (6.0 um west, 6.06 um east, 4.05 um
+north and south) hold the port buffers and belong to the block.
+
+The decoder cores abut the north and south edges, where the lane pins stand
+on M5. The cluster controller and the register master sit west of the block,
+and the HARQ buffer east of it. A neighbour's pin must meet the block's pin at
+the same position and on the same layer, or be joined by a straight wire on
+that layer.
+
+The layers are used as listed below. Nothing of the chip may route over the
+block on M1 to M7. M8 and M9 carry the block's own power grid over the whole
+die and join the chip's bumps (section 6).
+
+=======  ===============================  ===============================================
+Layer    Over the quadrants               Over the spine and strips
+=======  ===============================  ===============================================
+M1       the quadrant's cells             the top's cells
+M2-M5    the quadrant's signals and grid  the top's signals, clocks on M4 and M5
+M6       the top's spine and soft-bit     the top's signals and clocks
+         bus, via-stack pads of the grid
+M7       the top's wires, one track a     the top's signals and clocks
+         supply pin for the via stacks
+M8, M9   power straps of the top          power straps of the top
+=======  ===============================  ===============================================
+
+In run 25 the top routed 125,001 um on M6 and 6,857 um on M7, and the quadrant
+in run 17 nothing above M5.
+
+3. Pins
 =======
 
-2.1 Edges
----------
+The pin orders are generated from the top's final database by
+scripts/pin_orders.tcl, with the position of each pin's centre, its layer, its
+width along the edge, its depth into the die and its order along the edge
+(from the west end on the north and south edges, from the south end on the
+west and east edges). Each row also names the clock and the budget of the
+chip's side (section 5.1). The tables below summarize the files of the run-25
+database. ``make check-pins`` holds the files to the edges of the
+requirements and to the database.
 
-The pins lie on the edges listed below. Lanes 0 to 15 face the decoder cores
-north of the cluster and lanes 16 to 31 those south of it.
-
-=====  ==================================================================
-Edge   Ports
-=====  ==================================================================
-north  ``lane_*`` of lanes 0 to 15
-south  ``lane_*`` of lanes 16 to 31
-west   ``cmd_*``, ``reg_*``, ``scan_*``, ``softbit_in_*``, ``clk``,
-       ``rst_n``, ``reg_clk``, ``reg_rst_n``
-east   ``softbit_out_*``
-=====  ==================================================================
-
-Signals use M1 to M7, and M8 and M9 carry the block's power straps over the
-whole die. The exact pin positions are those of the top's LEF.
-
-2.2 Decoder cores
+3.1 Decoder cores
 -----------------
 
-Each lane has 34 pins, kept together in one group: ``lane_rd_data`` bits 16l+15
-to 16l, ``lane_rd_valid`` bit l, ``lane_wr_data`` bits 16l+15 to 16l and
-``lane_wr_valid`` bit l. Each group lies above or below the quadrant that serves
-its lane, as listed below, and on both edges the lanes ascend from west to east.
+Each lane has 34 pins in one group: ``lane_rd_data`` bits 16l+15 to 16l,
+``lane_rd_valid`` bit l, ``lane_wr_data`` bits 16l+15 to 16l and
+``lane_wr_valid`` bit l. Lanes 0 to 15 stand on the north edge and lanes 16 to
+31 on the south edge, each group above or below the quadrant that serves it
+(lanes 0 to 7 ``u_quad_nw``, 8 to 15 ``u_quad_ne``, 16 to 23 ``u_quad_sw``,
+24 to 31 ``u_quad_se``), and the lanes ascend from west to east. Every lane pin
+is a clk port with a budget of 355 ps on the cores' side (section 5.1). The
+lanes lie as listed below (views/pins/lanes.csv gives every pin).
 
-=====  ======  ================
-Edge   Lanes   Quadrant
-=====  ======  ================
-north  0-7     ``u_quad_nw``
-north  8-15    ``u_quad_ne``
-south  16-23   ``u_quad_sw``
-south  24-31   ``u_quad_se``
-=====  ======  ================
+====  =====  ====  ==================  ==========  =====  ==========
+Lane  Edge   Pins  x (um)              Order       Layer  Width (um)
+====  =====  ====  ==================  ==========  =====  ==========
+0     north  34    7.356 to 24.108     1 to 34     M5     0.024
+1     north  34    24.636 to 41.388    35 to 68    M5     0.024
+2     north  34    41.916 to 58.668    69 to 102   M5     0.024
+3     north  34    59.196 to 75.948    103 to 136  M5     0.024
+4     north  34    76.476 to 93.228    137 to 170  M5     0.024
+5     north  34    93.756 to 110.508   171 to 204  M5     0.024
+6     north  34    111.036 to 127.788  205 to 238  M5     0.024
+7     north  34    128.316 to 145.068  239 to 272  M5     0.024
+8     north  34    166.812 to 183.564  273 to 306  M5     0.024
+9     north  34    184.092 to 200.844  307 to 340  M5     0.024
+10    north  34    201.372 to 218.124  341 to 374  M5     0.024
+11    north  34    218.652 to 235.404  375 to 408  M5     0.024
+12    north  34    235.932 to 252.684  409 to 442  M5     0.024
+13    north  34    253.212 to 269.964  443 to 476  M5     0.024
+14    north  34    270.492 to 287.244  477 to 510  M5     0.024
+15    north  34    287.772 to 304.524  511 to 544  M5     0.024
+16    south  34    7.356 to 24.108     1 to 34     M5     0.024
+17    south  34    24.636 to 41.388    35 to 68    M5     0.024
+18    south  34    41.916 to 58.668    69 to 102   M5     0.024
+19    south  34    59.196 to 75.948    103 to 136  M5     0.024
+20    south  34    76.476 to 93.228    137 to 170  M5     0.024
+21    south  34    93.756 to 110.508   171 to 204  M5     0.024
+22    south  34    111.036 to 127.788  205 to 238  M5     0.024
+23    south  34    128.316 to 145.068  239 to 272  M5     0.024
+24    south  34    166.812 to 183.564  273 to 306  M5     0.024
+25    south  34    184.092 to 200.844  307 to 340  M5     0.024
+26    south  34    201.372 to 218.124  341 to 374  M5     0.024
+27    south  34    218.652 to 235.404  375 to 408  M5     0.024
+28    south  34    235.932 to 252.684  409 to 442  M5     0.024
+29    south  34    253.212 to 269.964  443 to 476  M5     0.024
+30    south  34    270.492 to 287.244  477 to 510  M5     0.024
+31    south  34    287.772 to 304.524  511 to 544  M5     0.024
+====  =====  ====  ==================  ==========  =====  ==========
 
-2.3 HARQ buffer
+3.2 HARQ buffer
 ---------------
 
 The soft-bit bus enters on the west edge (``softbit_in_valid``,
 ``softbit_in_data[511:0]``) and leaves on the east edge (``softbit_out_valid``,
-``softbit_out_data[511:0]``), two ``clk`` cycles later. Both edges hold the bus
-in the same bit order at about the height of the spine, so that the bus crosses
-the die in straight horizontal wires. The bus has no other path in the block,
-and no reset acts on it.
+``softbit_out_data[511:0]``) exactly two ``clk`` cycles later. Both edges hold
+the bus on M6 in the same bit order and at the same heights, so that it crosses
+the die in straight wires. The bus has no other path in the block, and no
+reset acts on it. Its budget is 400 ps on the HARQ side of both edges. The bus
+lies as listed below (views/pins/harq.csv gives every pin).
 
-3. Clocks and port budgets
-==========================
+=================  ====  ====  ==================  ==========  =====  =====  =====================
+Bus                Edge  Pins  Position (um)       Order       Layer  Clock  Budget max / min (ps)
+=================  ====  ====  ==================  ==========  =====  =====  =====================
+softbit_out_data   east  512   106.000 to 231.888  1 to 513    M6     clk    400 / 0
+softbit_out_valid  east  1     199.120 to 199.120  257 to 257  M6     clk    400 / 0
+softbit_in_data    west  512   106.000 to 231.888  1 to 513    M6     clk    400 / 0
+softbit_in_valid   west  1     199.120 to 199.120  257 to 257  M6     clk    400 / 0
+=================  ====  ====  ==================  ==========  =====  =====  =====================
+
+3.3 Command, register, clock, reset and scan ports
+--------------------------------------------------
+
+Every other port stands on the west edge on M4: ``clk`` and ``rst_n`` on the
+spine's centre line, the command and scan ports above it and the register
+port below it. They lie as listed below (views/pins/command.csv gives every
+pin). A scan port is timed against the clock of its chain (section 8).
+
+=========  ====  ====  ==================  ==========  =====  =======  =====================
+Bus        Edge  Pins  Position (um)       Order       Layer  Clock    Budget max / min (ps)
+=========  ====  ====  ==================  ==========  =====  =======  =====================
+clk        west  1     168.876 to 168.876  84 to 84    M4     -        - / -
+cmd_data   west  64    169.164 to 178.236  85 to 148   M4     clk      400 / 0
+cmd_done   west  1     178.380 to 178.380  149 to 149  M4     clk      400 / 0
+cmd_error  west  1     178.524 to 178.524  150 to 150  M4     clk      400 / 0
+cmd_ready  west  1     178.668 to 178.668  151 to 151  M4     clk      400 / 0
+cmd_valid  west  1     178.812 to 178.812  152 to 152  M4     clk      400 / 0
+reg_ack    west  1     168.156 to 168.156  80 to 80    M4     reg_clk  2000 / 0
+reg_addr   west  12    166.428 to 168.012  68 to 79    M4     reg_clk  2000 / 0
+reg_clk    west  1     168.444 to 168.444  82 to 82    M4     -        - / -
+reg_error  west  1     166.284 to 166.284  67 to 67    M4     reg_clk  2000 / 0
+reg_rdata  west  32    161.676 to 166.140  35 to 66    M4     reg_clk  2000 / 0
+reg_req    west  1     161.532 to 161.532  34 to 34    M4     reg_clk  2000 / 0
+reg_rst_n  west  1     168.300 to 168.300  81 to 81    M4     reg_clk  2000 / 0
+reg_wdata  west  32    156.924 to 161.388  2 to 33     M4     reg_clk  2000 / 0
+reg_write  west  1     156.780 to 156.780  1 to 1      M4     reg_clk  2000 / 0
+rst_n      west  1     168.732 to 168.732  83 to 83    M4     clk      355 / 0
+scan_en    west  1     178.956 to 178.956  153 to 153  M4     clk      355 / 0
+scan_in    west  40    179.100 to 184.716  154 to 193  M4     clk      355 / 0
+scan_mode  west  1     184.860 to 184.860  194 to 194  M4     clk      355 / 0
+scan_out   west  40    185.004 to 190.620  195 to 234  M4     clk      355 / 0
+=========  ====  ====  ==================  ==========  =====  =======  =====================
+
+4. Clocks
+=========
 
 The block has two clocks in functional mode, listed below.
 
@@ -103,10 +255,44 @@ Clock          Period          Notes
 ``reg_clk``    4.0 ns          asynchronous to ``clk``, register port only
 =============  ==============  ==============================================
 
-The port budgets of the functional mode are listed below. A delay is the time
-that the chip's side of a path may take, counted from the mean arrival of the
-clock at the block's port registers. The block's side takes the rest of the
-cycle. The minimum delay is 0 on every port.
+The ``clk`` tree runs from the pin on the west edge to every register of both
+levels, through equal buffer chains to the four quadrant clock pins. The
+insertion delay and its spread over the registers are listed below, from the
+flat clock-skew check of both levels (27,005 ``clk`` and 84 ``reg_clk``
+registers, ``make check-skew`` on runs 17 and 25) and from the sign-off runs'
+mean arrivals.
+
+=============================================  ==================  ==================
+Figure                                         SS                  FF
+=============================================  ==================  ==================
+``clk`` insertion delay, all registers         586.7 to 675.1 ps   341.0 to 410.9 ps
+``clk`` spread, all registers                  88.4 ps             69.9 ps
+``clk`` mean arrival, top registers (run 25)   572.1 ps            335.2 ps
+``clk`` mean arrival inside a quadrant from    279.8 ps            167.3 ps
+its clock pin (run 17)
+``reg_clk`` insertion delay                    82.0 to 88.7 ps     46.7 to 52.4 ps
+``reg_clk`` spread                             6.6 ps              5.7 ps
+=============================================  ==================  ==================
+
+The chip's tree must deliver ``clk`` to the block's pin so that the block's
+registers (about 630 ps after the pin at SS) line up with those of the decoder
+cores and the cluster controller. The Liberty view gives the latency from
+``clk`` to the port registers. ``reg_clk`` is asynchronous to ``clk`` and has
+no phase relation to it. Every crossing between them lies inside the block: a
+four-phase request/acknowledge handshake through two-stage synchronizers. The
+chip needs no synchronizer of its own and no timed path between the two
+clocks. In scan shift both clocks run at 10 ns.
+
+5. Port budgets
+===============
+
+5.1 The chip's side
+-------------------
+
+A budget is the time that the chip's side of a path may take, counted from the
+mean arrival of the clock at the block's registers. The block's side takes the
+rest of the cycle, less the uncertainty. The budgets of the functional mode
+are listed below, and every minimum delay is 0.
 
 ========================  ===========  =======  ======================  =====
 Ports                     Clock        Delay    Driver assumed          Load
@@ -114,79 +300,203 @@ Ports                     Clock        Delay    Driver assumed          Load
 ``lane_*``                ``clk``      355 ps   ``BUFx2_ASAP7_75t_L``   5 fF
 ``cmd_*``, ``softbit_*``  ``clk``      400 ps   ``BUFx2_ASAP7_75t_L``   10 fF
 ``reg_*``                 ``reg_clk``  2.0 ns   ``BUFx2_ASAP7_75t_L``   10 fF
-every other port          ``clk``      355 ps   ``BUFx2_ASAP7_75t_L``   10 fF
+other ``clk`` ports       ``clk``      355 ps   ``BUFx2_ASAP7_75t_L``   10 fF
 ========================  ===========  =======  ======================  =====
 
-In the scan shift mode every clock runs at 10 ns and every port has a delay of
-4.0 ns with a load of 10 fF. ``scan_en`` and ``scan_mode`` are held high in that
-mode and low in functional mode. The block has 40 scan chains: 0 to 7 in
-``u_quad_nw``, 8 to 15 in ``u_quad_ne``, 16 to 23 in ``u_quad_sw``, 24 to 31 in
-``u_quad_se`` and 32 to 39 in the top, each from ``scan_in[k]`` to
-``scan_out[k]``.
+In the scan shift mode every port has a delay of 4.0 ns against the clock of
+its chain, with a load of 10 fF.
 
-The block's clock tree runs from the ``clk`` pin on the west edge to every
-register of both levels. The Liberty view gives the latency from ``clk`` to the
-port registers, against which the chip's tree balances the decoder cores and
-the cluster controller.
+5.2 Quadrant budget set
+-----------------------
 
-4. Register port clock
-======================
+The quadrant is timed alone with one set of port delays for all four
+placements, one for each group of its SDC: lane inputs (``lane_wr_*``) and lane
+outputs (``lane_rd_*``) on the outer edge, and the spine inputs and outputs on
+the edge that faces the spine. A budget is the port delay of the quadrant's
+SDC, counted from the mean ``clk`` arrival at that quadrant's registers.
+``make budget-set`` derives the set from the flat timing of both levels with
+the hand-off netlists and parasitics (scripts/budget_set.tcl, setup at SS and
+hold at FF, in both modes). For every boundary bit of every placement it takes
+the range of budgets that both sides meet, so that the top's part and the
+quadrant's part of each path fit the period less the uncertainty, and each
+group's range is the intersection over its bits and the four placements. The
+budget is the middle of that range, which leaves the two sides equal margins.
+The set is written to views/budgets/budgets.toml with the mean arrivals that it
+assumes, and the range of every bus to views/budgets/budgets_ports.csv.
 
-Every ``reg_*`` port is timed against ``reg_clk``, which is asynchronous to
-``clk`` and has no phase relation to it. The crossing into the ``clk`` domain
-lies inside the block: a four-phase request/acknowledge handshake through
-two-stage synchronizers. The chip needs no synchronizer of its own and no timed
-path between the two clocks. The master must keep to the handshake of section 5
-of the interface specification, and an access takes a few ``reg_clk`` cycles.
+The budgets counted from the mean arrival assume the arrivals listed below
+(``make budget-set`` on the databases of runs 17 and 25).
 
-Both resets are asserted asynchronously and released inside the block through
-a two-stage synchronizer of their own clock. Either reset may be asserted
-alone. Section 6.4 of the interface specification gives what each does.
+==================================  ========  ========
+Mean ``clk`` arrival                SS        FF
+==================================  ========  ========
+registers of each quadrant          628.3 to  375.7 to
+                                    631.0 ps  378.7 ps
+registers of the top                598.8 ps  350.5 ps
+==================================  ========  ========
 
-5. Power
+The set of the same run is listed below. The low end of a setup range is what
+the top needs and the high end what the quadrant allows. For hold it is the
+other way round. A negative margin means that no single budget of the group
+holds on both sides.
+
+=====  =============  =====  ================  =================  ===========  ===========
+Mode   Group          Check  Low end (ps)      High end (ps)      Budget (ps)  Margin (ps)
+=====  =============  =====  ================  =================  ===========  ===========
+func   lane inputs    hold   -34.2 (quadrant)  -37.7 (top)        -36          -1.8
+func   lane inputs    setup  444.6 (top)       576.0 (quadrant)   510          65.4
+func   lane outputs   hold   17.6 (quadrant)   61.2 (top)         39           21.4
+func   lane outputs   setup  408.9 (top)       708.9 (quadrant)   559          149.9
+func   spine inputs   hold   -29.3 (quadrant)  -36.0 (top)        -33          -3.7
+func   spine inputs   setup  636.7 (top)       505.6 (quadrant)   571          -65.7
+func   spine outputs  hold   10.1 (quadrant)   14.3 (top)         12           1.9
+func   spine outputs  setup  685.5 (top)       664.6 (quadrant)   675          -10.5
+shift  lane inputs    hold   -34.2 (quadrant)  -37.4 (top)        -36          -1.8
+shift  lane inputs    setup  4088.7 (top)      9688.0 (quadrant)  6888         2799.3
+shift  lane outputs   hold   17.6 (quadrant)   66.2 (top)         42           24.2
+shift  lane outputs   setup  4068.4 (top)      9820.9 (quadrant)  6945         2875.9
+shift  spine inputs   hold   -29.3 (quadrant)  -36.0 (top)        -33          -3.7
+shift  spine inputs   setup  4280.9 (top)      9617.6 (quadrant)  6949         2668.1
+shift  spine outputs  hold   10.1 (quadrant)   14.3 (top)         12           1.9
+shift  spine outputs  setup  4331.3 (top)      9776.6 (quadrant)  7054         2722.6
+=====  =============  =====  ================  =================  ===========  ===========
+
+The spine inputs miss setup by 65.7 ps, between the top's need on
+``scan_in[3]`` of ``u_quad_se`` and the quadrant's allowance on ``step_entry``
+of ``u_quad_ne``, and the spine outputs miss it by 10.5 ps on ``scan_out[6]``
+against ``wr_to_top[91]``. Hold misses by 1.8 ps on the lane inputs and 3.7 ps
+on the spine inputs, where the earliest arrival from the top and the
+quadrant's latest need fall on different bits. Taken bus by bus
+(views/budgets/budgets_ports.csv), every bus fits but four in the functional
+mode (the setup of ``scan_in``, ``reset_n`` and ``scan_out``, and the hold of
+``rd_from_top``) and one in shift (the hold of ``rd_from_top``). The quadrant's
+SDC still carries the budgets of section 7 of the Jerboa-ILV specification
+(400, 570 and 695 ps), and the run that shows every port path of every copy
+within one set is still to come.
+
+6. Power
 ========
 
 The block is fed from the chip's bumps over the cluster onto its M9 straps.
-Its grid is designed, and its static drop is judged, for VDD and VSS bumps on a
-40 um pitch for each rail over the whole die. This bump plan is an assumption
-of the block, not a given of the chip. A bump map with a wider pitch, an offset
-grid or bumps missing over the block needs a new drop analysis of the top.
+Its grid is designed, and its static drop is judged, for 64 VDD and 64 VSS
+bumps on a 40 um pitch for each rail over the whole die (the feed points of
+signoff/jerboa_ilv_bumps.toml). This bump plan is an assumption of the block,
+not a given of the chip. A bump map with a wider pitch, an offset grid or bumps
+missing over the block needs a new drop analysis of the top. The block has one
+supply pair, ``VDD`` and ``VSS``, with pins on M9.
 
-The first estimate of the cluster's power is about 248 mW at the typical
-corner, or about 354 mA on each rail at 0.7 V, of which about 95% is drawn by
-the four quadrants (section 12 of the Jerboa-ILV specification). The drop
-budget is 1.0% of the supply inside a quadrant and 1.5% from the bumps to the
-quadrants' supply pins.
+The currents and drops of the sign-off runs are listed below, at TT and 0.7 V
+in the testbench's workload. They rest on the SRAMs' typical-only views, whose
+power is most of the quadrant's, so they are estimates.
 
-6. Status of sign-off
-=====================
+===================================  ==================  ==================  ===========
+Figure                               Quadrant (run 17)   Top (run 25)        Cluster
+===================================  ==================  ==================  ===========
+power                                185.4 mW            47.5 mW             789.3 mW
+current per rail                     265 mA              68 mA               1.13 A
+current per bump, 64 a rail                                                  17.6 mA
+static drop, VDD                     1.12%               1.94%               3.06%
+static drop, VSS                     1.12%               2.22%               3.34%
+===================================  ==================  ==================  ===========
 
-Jerboa-ILV has not been signed off. Both levels have been taken to GDS and
-judged in full once (the Jerboa-ILV run table, runs 17 and 25); the
-misses of those runs stand in the project's pending list, and the items
-below are open.
+The cluster's figures count four quadrants and the top. The drops of the two
+levels add, and the requirements allow 2.5% per rail for both together, of
+which the specification gives the quadrant 1.0% and the top 1.5%. Both levels
+miss their share (section 10). The trial second pass of the quadrant (run 20)
+met its 1.0% with a strap pitch of 2.16 um.
 
-- The quadrant misses setup by 12.1 ps at SS on three paths from
-  ``u_control`` in the spine band to the far banks' recursions, its output
-  budget by 7.4 ps on ten ports, its drop budget of 1.0% at the three narrow
-  replay and settings SRAMs (1.12%), the clock-pin slew limit of 60 ps at TT
-  on 42 pins (79.5 ps) and the data slew limit of 320 ps at SS on seven pins
-  (331 ps). A trial second pass (run 20) cleared the drop, the output
-  budget and the data slew, and left setup at -6.6 ps and 12 clock pins
-  over the slew limit; the hand-off views are not yet from it.
-- The top was judged on its routed database before its ECO round. It misses
-  setup by 32.8 ps at SS on the main reset's fan-out into the middle
-  subnetworks, the output budget of ``scan_out[30]`` by 14.1 ps, the data
-  slew limit on 45 pins and the clock-pin slew limit on 8, and its drop
-  budget of 1.5% at the switch's line SRAMs (2.22% on VSS).
-- The release of ``rst_n`` at the register port's main-reset flag is timed
-  from ``reg_clk``. Its crossing from ``clk`` keeps a bound of one period,
-  which the ``clk`` tree's latency in the port delay breaks after the tree.
-- Flat timing of both levels misses setup by 61.4 ps at SS, and the
-  quadrants' port paths exceed their budgets on both sides by up to 67 ps.
-  The clock skew over the registers of both levels is 88.4 ps at SS.
-- Timing, power and drop figures rest on the SRAMs' typical-only views and
-  are estimates.
-- The drop at the top rests on the bump assumption of section 5.
-- The register crossing relies on the ``clk`` period staying under about
-  twice the ``reg_clk`` period.
+7. Resets
+=========
+
+Both resets are asserted asynchronously and released inside the block through
+a two-stage synchronizer of their own clock. Either may be asserted alone, with
+the effects listed below (interface specification, section 6.4).
+
+=============  ==========================================================================
+Reset alone    Effect
+=============  ==========================================================================
+``rst_n``      ``cmd_ready``, ``cmd_done`` and ``cmd_error`` are low and lane writes are
+               ignored; ``lane_rd_valid`` falls at the first ``clk`` edge and stays low.
+               The main domain leaves reset at the second ``clk`` edge after ``rst_n``
+               rises, and a command held from the first cycle after that is accepted at
+               the fourth edge. A register access that meets the reset ends with
+               ``reg_ack`` and ``reg_error``; a table write that meets it must be
+               written again.
+``reg_rst_n``  ``reg_ack`` and ``reg_error`` are low and no request is taken. The register
+               side leaves reset at the second ``reg_clk`` edge after ``reg_rst_n``
+               rises, and a request held from the first cycle after that is taken. The
+               main domain runs on.
+=============  ==========================================================================
+
+The soft-bit bus has no reset, and neither reset acts on it.
+
+8. Scan
+=======
+
+The block has 40 scan chains from ``scan_in[k]`` to ``scan_out[k]``, shifted
+with ``scan_en`` and ``scan_mode`` high at 10 ns. ``scan_mode`` bypasses both
+reset synchronizers, so the tester drives the resets directly, and must hold
+them inactive while the chains shift. The chains are listed below, from the
+stitching of the placed databases (runs 17 and 25).
+
+==========  ===================  =========  ==========  =======================
+Chains      Where                Clock      Flops each  Shift at 10 ns
+==========  ===================  =========  ==========  =======================
+0 to 7      ``u_quad_nw``        ``clk``    694 or 695  6.95 us a load
+8 to 15     ``u_quad_ne``        ``clk``    694 or 695  6.95 us a load
+16 to 23    ``u_quad_sw``        ``clk``    694 or 695  6.95 us a load
+24 to 31    ``u_quad_se``        ``clk``    694 or 695  6.95 us a load
+32 to 38    top                  ``clk``    681         6.81 us a load
+39          top, register port   ``reg_clk`` 80         0.80 us a load
+==========  ===================  =========  ==========  =======================
+
+Chain 0 of each quadrant has 694 flops and the others 695. The longest chain
+sets a load of 695 shift cycles. ``make check-scan`` shifts every chain alone in
+the quadrant and all 40 through the top.
+
+9. Four clusters on the chip
+============================
+
+The chip carries four clusters, so it places ``jerboa_ilv`` four times, each
+with its own 32 decoder cores, HARQ buffer port, cluster controller and
+register master. The instances share nothing: each has its own ``clk``,
+``reg_clk``, resets, scan ports and bumps, and the same views serve all four.
+A cluster may be turned around as a whole (R0, MX, MY or R180) as long as its
+neighbours follow its pin edges. The four take about 3.16 W and 4.5 A a rail at
+TT, on the estimates of section 6.
+
+10. Open items
+==============
+
+Jerboa-ILV has not been signed off. Both levels have been judged in full once,
+and every miss stands in the project's pending list with its figure. The items
+below are open, each with the run that measured it.
+
+=================================================  ===================================  ========
+Item                                               Figure                               Run
+=================================================  ===================================  ========
+quadrant setup at SS                               -12.1 ps (-6.6 ps in run 20)         17
+quadrant output budget at SS                       -7.4 ps on 10 ports                  17
+quadrant drop                                      1.12% against 1.0%                   17
+quadrant clock-pin slew at TT                      79.5 ps against 60 ps on 42 pins     17
+quadrant data slew at SS                           331 ps against 320 ps on 7 pins      17
+top setup at SS                                    -32.8 ps func, -22.4 ps shift        25
+top output budget, ``scan_out[30]``                -14.1 ps                             25
+top data slew                                      429 ps at SS against 320 ps          25
+top clock-pin slew at TT                           74.4 ps against 60 ps on 8 pins      25
+top drop                                           2.22% VSS, 1.94% VDD against 1.5%    25
+top judged on ``6_final``, before its ECO round    no ``7_final``                       25
+levels: the quadrant has no passing run            run 17 failed                        25
+flat setup at SS                                   -61.4 ps func, -22.4 ps shift        17, 25
+quadrant port paths over their budgets             setup -66.7 ps, hold -60.0 ps        17, 25
+quadrant utilization at the floorplan              48.8% against 53%                    own check
+register crossing of ``rst_n`` to the main-reset   -229.4 ps against its bound of one   25, own
+flag                                               period at SS                         SDC check
+=================================================  ===================================  ========
+
+The timing, power and drop figures rest on the SRAMs' typical-only views and
+are estimates. The drop at the top rests on the bump plan of section 6. The
+register crossing relies on the ``clk`` period staying under about twice the
+``reg_clk`` period. The budget set of section 5.2 does not yet hold on both
+sides in every placement, and the run that shows every port path of every
+copy within it is still to come.
