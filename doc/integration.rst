@@ -16,8 +16,8 @@ power grid are specified in the Jerboa-ILV specification.
 The figures below come from the runs named beside them in the Jerboa-ILV run
 table: run 17 for the quadrant, run 25 for the top (its routed database
 ``6_final``, before the ECO round) and the project's own checks on both
-(runs/own_checks.txt). Both levels will be built again, so every figure
-that names a run is that run's and will change with the rebuild.
+(runs/own_checks.txt). A figure that names a run is that run's and changes
+when the level is built again.
 
 1. Hand-off views
 =================
@@ -118,7 +118,7 @@ die and join the chip's bumps (section 6).
 Layer    Over the quadrants               Over the spine and strips
 =======  ===============================  ===============================================
 M1       the quadrant's cells             the top's cells
-M2-M5    the quadrant's signals and grid  the top's signals, clocks on M4 and M5
+M2-M5    the quadrant's signals and grid  the top's signals, clocks from M4 up
 M6       the top's spine and soft-bit     the top's signals and clocks
          bus, via-stack pads of the grid
 M7       the top's wires, one track a     the top's signals and clocks
@@ -275,7 +275,7 @@ its clock pin (run 17)
 =============================================  ==================  ==================
 
 The chip's tree must deliver ``clk`` to the block's pin so that the block's
-registers (about 630 ps after the pin at SS) line up with those of the decoder
+registers (600 to 630 ps after the pin at SS on average) line up with those of the decoder
 cores and the cluster controller. The Liberty view gives the latency from
 ``clk`` to the port registers. ``reg_clk`` is asynchronous to ``clk`` and has
 no phase relation to it. Every crossing between them lies inside the block: a
@@ -383,7 +383,8 @@ bumps on a 40 um pitch for each rail over the whole die (the feed points of
 signoff/jerboa_ilv_bumps.toml). This bump plan is an assumption of the block,
 not a given of the chip. A bump map with a wider pitch, an offset grid or bumps
 missing over the block needs a new drop analysis of the top. The block has one
-supply pair, ``VDD`` and ``VSS``, with pins on M9.
+supply pair, ``VDD`` and ``VSS``, whose pins are the M9 straps of its LEF over
+the whole die. Inside, the quadrants take their supply at their M5 pins.
 
 The currents and drops of the sign-off runs are listed below, at TT and 0.7 V
 in the testbench's workload. They rest on the SRAMs' typical-only views, whose
@@ -439,16 +440,16 @@ reset synchronizers, so the tester drives the resets directly, and must hold
 them inactive while the chains shift. The chains are listed below, from the
 stitching of the placed databases (runs 17 and 25).
 
-==========  ===================  =========  ==========  =======================
-Chains      Where                Clock      Flops each  Shift at 10 ns
-==========  ===================  =========  ==========  =======================
-0 to 7      ``u_quad_nw``        ``clk``    694 or 695  6.95 us a load
-8 to 15     ``u_quad_ne``        ``clk``    694 or 695  6.95 us a load
-16 to 23    ``u_quad_sw``        ``clk``    694 or 695  6.95 us a load
-24 to 31    ``u_quad_se``        ``clk``    694 or 695  6.95 us a load
-32 to 38    top                  ``clk``    681         6.81 us a load
-39          top, register port   ``reg_clk`` 80         0.80 us a load
-==========  ===================  =========  ==========  =======================
+==========  ===================  ===========  ==========  ===============
+Chains      Where                Clock        Flops each  Shift at 10 ns
+==========  ===================  ===========  ==========  ===============
+0 to 7      ``u_quad_nw``        ``clk``      694 or 695  6.95 us a load
+8 to 15     ``u_quad_ne``        ``clk``      694 or 695  6.95 us a load
+16 to 23    ``u_quad_sw``        ``clk``      694 or 695  6.95 us a load
+24 to 31    ``u_quad_se``        ``clk``      694 or 695  6.95 us a load
+32 to 38    top                  ``clk``      681         6.81 us a load
+39          top, register port   ``reg_clk``  80          0.80 us a load
+==========  ===================  ===========  ==========  ===============
 
 Chain 0 of each quadrant has 694 flops and the others 695. The longest chain
 sets a load of 695 shift cycles. ``make check-scan`` shifts every chain alone in
@@ -461,8 +462,7 @@ The chip carries four clusters, so it places ``jerboa_ilv`` four times, each
 with its own 32 decoder cores, HARQ buffer port, cluster controller and
 register master. The instances share nothing: each has its own ``clk``,
 ``reg_clk``, resets, scan ports and bumps, and the same views serve all four.
-A cluster may be turned around as a whole (R0, MX, MY or R180) as long as its
-neighbours follow its pin edges. The four take about 3.16 W and 4.5 A a rail at
+The four take about 3.16 W and 4.5 A a rail at
 TT, on the estimates of section 6.
 
 10. Open items
