@@ -69,12 +69,13 @@ timing check does, because OpenSTA passes no clock edge through an ASAP7 gate
 whose test enable is held at 1.
 
 On the databases of runs 17 and 25 the check agrees within 0.8 ps for the
-quadrant and for the top's shift mode. The top's functional mode reads -229.4
-ps of setup at SS against the run's -32.8 ps, on the release of ``rst_n`` at
-the register port's main-reset flag: the constraints have kept that path's
-crossing bound since run 25, whose SDC made it false. Generated from the
-constraints of run 25, the hand-off SDC agrees within 0.5 ps, so the check
-passes again after the top's next sign-off run.
+quadrant and within 1.8 ps for the top's shift mode, whose hold reads lower
+than the run's. The top's functional mode reads -229.4 ps of setup at SS
+against the run's -32.8 ps, on the release of ``rst_n`` at the register port's
+main-reset flag. The constraints have kept that path's crossing bound since
+run 25, whose SDC made it false. Generated from the constraints of run 25,
+the hand-off SDC agrees within 0.5 ps, so the check passes again after the
+top's next sign-off run.
 
 The built files of the databases of runs 17 and 25 have the sizes listed
 below. The GDS, SPEF and netlists are built, not committed.
