@@ -62,12 +62,35 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # Quadrants and SRAMs
 # ----------------------------------------------------------------------------
 
-# Via stacks from M8 to the quadrants' M5 supply pins. Each stack keeps to
-# four cut rows, so that its M6 and M7 pads take about a seventh of the M6
-# tracks above the quadrants. The stack passes V6, hence the same cut pitch.
+# The drop analysis draws a block's current at the centre of each of its pin
+# shapes, so the quadrant's whole current enters the top at the middle of its
+# M5 straps. Over the quadrants M8 therefore belongs to this grid and is set
+# from the pins' midline, with a narrow VSS and VDD strap 0.26 um either side
+# of it: the 0.12 um strap between a pin's middle and its nearest stack, and
+# not M8 or M9, made most of the drop. Below 0.5 um the two straps need only
+# the minimum spacing. Each stack keeps to four cut rows, so that its M6 pads
+# still take about a seventh of the M6 tracks above the quadrants, and it
+# passes V6, hence the same cut pitch.
+set quadrant  [[ord::get_db] findMaster ilv_quadrant]
+set pin_low   [$quadrant getHeight]
+set pin_high  0
+foreach mpin [[$quadrant findMTerm VSS] getMPins] {
+  foreach box [$mpin getGeometry] {
+    set pin_low  [expr {min($pin_low, [$box yMin])}]
+    set pin_high [expr {max($pin_high, [$box yMax])}]
+  }
+}
+set pin_mid   [ord::dbu_to_microns [expr {($pin_low + $pin_high) / 2}]]
+set m8_width  0.48
+set m8_step   0.26
+set m8_pitch  5.4
 define_pdn_grid -name quadrants -macro -cells ilv_quadrant -voltage_domains CORE \
   -grid_over_boundary
+add_pdn_stripe -grid quadrants -layer M8 -width $m8_width \
+  -spacing [expr {2 * $m8_step - $m8_width}] -pitch $m8_pitch -starts_with GROUND \
+  -offset [expr {fmod($pin_mid - $m8_step, $m8_pitch)}]
 add_pdn_connect -grid quadrants -layers {M5 M8} -max_rows 4 -cut_pitch 0.078
+add_pdn_connect -grid quadrants -layers {M8 M9} -cut_pitch 0.114
 
 # The SRAM supply pins are M4 stripes, crossed by the spine's M5 straps
 define_pdn_grid -name srams -macro -cells {fakeram7_256x32 fakeregfile_32x46} \
