@@ -75,8 +75,8 @@
       "+test=modes",
       "+test=latency",
       "+test=collide",
-      "+test=main_reset",
-      "+test=reg_reset",
+      "+test=main_reset,main_reset_traffic",
+      "+test=reg_reset,reg_reset_traffic",
       "+test=registers",
       "+test=softbit",
       "+test=small",

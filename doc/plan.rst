@@ -808,43 +808,56 @@ by an engineer other than the RTL's author. It emulates the 32 decoder cores,
 keeps every bank word in a scoreboard, and checks every lane word, valid and
 command output at the edge that section 6.2 of the interface specification
 gives. The quadrant is tested where it stands in the top. The RTL also asserts
-both 6-cycle bounds. The runs are listed below.
+both 6-cycle bounds. In every run ``reg_rdata`` is checked at both edges of
+the ``reg_ack`` cycle and in its middle, and the control outputs are checked
+for unknown values. A run may name several tests, which then follow each
+other in one simulation. The runs are listed below.
 
-====================  =============================================================
-Run                   Covers
-====================  =============================================================
-``test=workload``     back-to-back natural and interleaved QPP read-modify-write
-                      half-iterations at K = 6,144, L = 32, on 32 lanes, with the
-                      figures ``halfiter_cycles`` and ``recursion_units`` and the
-                      activity for power
-``test=modes``        ARP, LDPC on 16 lanes with several table entries, polar,
-                      channel deinterleave in both halves, and a block over 512
-                      values on 16 lanes
-``test=latency``      L = 1, 2 and 32, and L falling (32 then 8) and rising (2 then
-                      32) between dependent passes
-``test=collide``      a flagged pass, a pass whose reads and write-backs meet on one
-                      bank row, and slots returned with ``lane_wr_valid`` low
-``test=main_reset``   ``rst_n`` alone in mid-traffic, with a register access in
-                      flight, and a command and an access in the first cycle after
-                      release
-``test=reg_reset``    ``reg_rst_n`` alone in mid-traffic, and an access in the first
-                      cycle after release
-``test=registers``    every register, reserved and read-only addresses, counters,
-                      a table access during an LDPC pass, registers written while a
-                      command is queued, and invalid commands
-``test=softbit``      random soft-bit words, delayed by exactly two cycles, also
-                      across ``rst_n``
-``test=small``        QPP K = 40 and other sizes on 8 and 16 lanes
-``test=reset_edges``  ``rst_n`` pulses of 0.2, 0.6 and 1.5 ns in mid-traffic, each
-                      followed at once by a pass, and a register request while
-                      ``reg_rst_n`` is low
-``test=hazards``      row collisions in all 32 banks, loop latency rising at the
-                      shortest fence with noise on idle lanes, and LDPC table
-                      accesses after an LDPC pass and during other passes
-``test=windows``      polar windows from 2 to 4,096, crafted recursions up to
-                      W = 8,191, and deinterleave blocks of 768 values with s = 1
-                      to 3
-====================  =============================================================
+======================================  ===============================================================
+Run                                     Covers
+======================================  ===============================================================
+``test=workload``                       back-to-back natural and interleaved QPP read-modify-write
+                                        half-iterations at K = 6,144, L = 32, on 32 lanes, with the
+                                        figures ``halfiter_cycles`` and ``recursion_units`` and the
+                                        activity for power
+``test=modes``                          ARP, LDPC on 16 lanes with several table entries, polar,
+                                        channel deinterleave in both halves, and a block over 512
+                                        values on 16 lanes
+``test=latency``                        L = 1, 2 and 32, and L falling (32 then 8) and rising (2 then
+                                        32) between dependent passes
+``test=collide``                        a flagged pass, a pass whose reads and write-backs meet on one
+                                        bank row, and slots returned with ``lane_wr_valid`` low
+``test=main_reset,main_reset_traffic``  ``rst_n`` alone in mid-traffic, with a register access in
+                                        flight, and a command and an access in the first cycle after
+                                        release, followed by ``main_reset_traffic``: with counters,
+                                        registers and table entries away from zero, ``rst_n`` alone
+                                        while two passes, lane words and a table write are in flight,
+                                        the outputs during the reset, a command held through it and
+                                        taken at the fourth edge, a request that fails at the second
+                                        ``reg_clk`` edge and one taken at the third, every register
+                                        cleared and the table kept
+``test=reg_reset,reg_reset_traffic``    ``reg_rst_n`` alone in mid-traffic, and an access in the first
+                                        cycle after release, followed by ``reg_reset_traffic``: the same
+                                        state, ``reg_rst_n`` alone while passes run and a table write is
+                                        in flight, commands taken and completed during the reset, a read
+                                        from the first cycle after it, and every register, table entry
+                                        and counter kept
+``test=registers``                      every register, reserved and read-only addresses, counters,
+                                        a table access during an LDPC pass, registers written while a
+                                        command is queued, and invalid commands
+``test=softbit``                        random soft-bit words, delayed by exactly two cycles, also
+                                        across ``rst_n``
+``test=small``                          QPP K = 40 and other sizes on 8 and 16 lanes
+``test=reset_edges``                    ``rst_n`` pulses of 0.2, 0.6 and 1.5 ns in mid-traffic, each
+                                        followed at once by a pass, and a register request while
+                                        ``reg_rst_n`` is low
+``test=hazards``                        row collisions in all 32 banks, loop latency rising at the
+                                        shortest fence with noise on idle lanes, and LDPC table
+                                        accesses after an LDPC pass and during other passes
+``test=windows``                        polar windows from 2 to 4,096, crafted recursions up to
+                                        W = 8,191, and deinterleave blocks of 768 values with s = 1
+                                        to 3
+======================================  ===============================================================
 
 13.3 Sign-off
 -------------

@@ -28,6 +28,7 @@ module jerboa_ilv_tb;
     localparam real WATCHDOG_NS   = 100000.0;
 
     string test_name;
+    string tests;
     real   period_ns;
     int    seed;
 
@@ -785,6 +786,10 @@ module jerboa_ilv_tb;
         in_main_reset   = (release_count == 0);
         main_pulse_seen = 1'b0;
 
+        if (checks_on && $isunknown({cmd_ready, cmd_done, cmd_error, lane_rd_valid}))
+            fail($sformatf("control output unknown: cmd_ready %b cmd_done %b cmd_error %b lane_rd_valid %b", cmd_ready,
+                           cmd_done, cmd_error, lane_rd_valid));
+
         if (checks_on) begin
             macro_events(n);
             lane_checks(n, seen_valid, seen_data);
@@ -890,8 +895,11 @@ module jerboa_ilv_tb;
                            r.address, r.expect_error, reg_error));
             return;
         end
-        if (r.expect_error)
+        if (r.expect_error) begin
+            if (!r.write && r.check)
+                expect_ack_rdata(r.expect_value);
             return;
+        end
         mask = register_mask(r.address);
         if (r.write) begin
             if (index >= 0) begin
@@ -902,10 +910,51 @@ module jerboa_ilv_tb;
                 shadow_table[r.address - ILV_ADDR_LDPC_TABLE] = r.data;
                 table_known[r.address - ILV_ADDR_LDPC_TABLE]  = 1'b1;
             end
-        end else if (r.check && reg_rdata !== r.expect_value) begin
-            fail($sformatf("register read of %03h expected %08h got %08h", r.address, r.expect_value, reg_rdata));
+        end else if (r.check) begin
+            expect_ack_rdata(r.expect_value);
+            if (reg_rdata !== r.expect_value)
+                fail($sformatf("register read of %03h expected %08h got %08h", r.address, r.expect_value, reg_rdata));
         end
     endfunction
+
+    // ========================================================================
+    // Read data across the reg_ack cycle
+    // ========================================================================
+
+    bit          ack_rdata_expect;
+    logic [31:0] ack_rdata_value;
+
+    function automatic void expect_ack_rdata(logic [31:0] value);
+        ack_rdata_expect = 1'b1;
+        ack_rdata_value  = value;
+    endfunction
+
+    // A master on reg_clk takes reg_rdata at the edge that ends the reg_ack
+    // cycle, so the word is checked at both ends of that cycle as well as in
+    // its middle.
+    always @(posedge reg_clk) begin
+        bit          ack_open;
+        logic [31:0] ack_start;
+        #(0.05);
+        ack_open  = reg_checks_on && reg_ack === 1'b1;
+        ack_start = reg_rdata;
+        if (ack_open && $isunknown(reg_rdata))
+            fail($sformatf("reg_rdata unknown in the reg_ack cycle: %08h", reg_rdata));
+        #(REG_PERIOD_NS - 0.1);
+        if (ack_open && reg_rst_n === 1'b1) begin
+            if (reg_rdata !== ack_start)
+                fail($sformatf("reg_rdata changed within the reg_ack cycle from %08h to %08h", ack_start, reg_rdata));
+            if (ack_rdata_expect && ack_start !== ack_rdata_value)
+                fail($sformatf("reg_rdata at the edge that raises reg_ack expected %08h got %08h", ack_rdata_value,
+                               ack_start));
+            if (ack_rdata_expect && reg_rdata !== ack_rdata_value)
+                fail($sformatf("reg_rdata at the edge that ends the reg_ack cycle expected %08h got %08h",
+                               ack_rdata_value, reg_rdata));
+        end
+        if (ack_rdata_expect && !ack_open)
+            fail("bench: read checked outside a reg_ack cycle");
+        ack_rdata_expect = 1'b0;
+    end
 
     always @(negedge reg_clk) begin
         if (reg_checks_on) begin
@@ -1554,6 +1603,203 @@ module jerboa_ilv_tb;
         read_counters();
     endtask
 
+    // Counters and every register away from their reset values
+    task automatic load_nonzero_state(int table_first);
+        ilv_registers_t r;
+        ilv_code_t      code;
+        wait_idle();
+
+        r             = ilv_natural_registers();
+        r.step_offset = 1;
+        r.lane_a      = 1;
+        r.lane_c      = 1;
+        set_registers(r);
+        fill(2, 16, 0);
+        issue(make_command(ILV_MODE_QPP, ILV_ORDER_INTERLEAVED, ILV_KIND_MODIFY, 6, 2, 16, 0));
+        wait_accepted();
+        r             = ilv_natural_registers();
+        r.step_offset = 8;
+        r.lane_a      = 1;
+        set_registers(r);
+        fill(2, 512, 0);
+        issue(make_command(ILV_MODE_QPP, ILV_ORDER_INTERLEAVED, ILV_KIND_MODIFY, 20, 2, 512, 0), 25);
+        issue(make_command(5, 0, ILV_KIND_READ, 4, 5, 32, 0));
+        wait_idle();
+        read_counters();
+        if (expect_flag_count == 0 || expect_pass_count == 0 || expect_error_count == 0 || expect_collision_count == 0)
+            fail($sformatf("bench: counters not all away from zero (%0d %0d %0d %0d)", expect_flag_count,
+                           expect_pass_count, expect_error_count, expect_collision_count));
+
+        code = lte_code(6144);
+        set_registers(ilv_qpp_registers(6144, code.f1, code.f2, 5));
+        reg_write_ok(ILV_ADDR_REC_START, 32'h0009_0021);
+        reg_write_ok(ILV_ADDR_REC_PERIOD1, 32'h0003_0155);
+        reg_write_ok(ILV_ADDR_REC_PERIOD2, 32'h0011_1ABC);
+        reg_write_ok(ILV_ADDR_REC_PERIOD3, 32'h001E_0009);
+        reg_write_ok(ILV_ADDR_DIL_S, 32'h3);
+        for (int n = 0; n < 6; n++)
+            reg_write_ok(ILV_ADDR_LDPC_TABLE + table_first + n, $urandom & 32'h00FF_FFFF);
+        for (int i = 0; i < 9; i++)
+            if (i != 7 && shadow_register[i] == '0)
+                fail($sformatf("bench: register %0d left at its reset value", i));
+    endtask
+
+    // Reads every register against the shadow, and table entries that are known
+    task automatic read_registers(int table_first);
+        for (int i = 0; i < 7; i++)
+            reg_read_expect(ILV_ADDR_REC_START + i, shadow_register[i]);
+        reg_read_expect(ILV_ADDR_DIL_S, shadow_register[8]);
+        reg_read_expect(ILV_ADDR_ID, ILV_ID_VALUE);
+        for (int n = 0; n < 6; n++)
+            if (table_known[table_first + n])
+                reg_read_expect(ILV_ADDR_LDPC_TABLE + table_first + n, shadow_table[table_first + n]);
+    endtask
+
+    task automatic run_main_reset_traffic();
+        pass_record p;
+        int         rise_edge;
+        int         first_pass;
+        noisy_lanes = 1'b1;
+        load_nonzero_state(200);
+
+        // Two passes running and queued, lanes busy, a table write in flight
+        fill(5, 192, 0);
+        issue(make_command(ILV_MODE_QPP, ILV_ORDER_INTERLEAVED, ILV_KIND_MODIFY, 32, 5, 192, 0));
+        issue(make_command(ILV_MODE_QPP, ILV_ORDER_NATURAL, ILV_KIND_MODIFY, 17, 5, 192, 0));
+        wait_accepted();
+        first_pass = history.size() - 2;
+        wait_cycles(90);
+        fork
+            reg_access(1'b1, ILV_ADDR_LDPC_TABLE + 205, 32'h00AB_CDEF, 1'b1, 1'b0, '0);
+            begin
+                wait (reg_req === 1'b1);
+                @(posedge reg_clk);
+                #(1.7);
+                rst_n = 1'b0;
+            end
+        join
+
+        // In reset: a command held on the port, and a register read
+        issue(make_command(ILV_MODE_QPP, ILV_ORDER_NATURAL, ILV_KIND_MODIFY, 9, 5, 192, 0), 0, 1'b1);
+        reg_access(1'b0, ILV_ADDR_REC_STEP, '0, 1'b1, 1'b0, '0);
+        if (!reg_result_acked || !reg_result_error)
+            fail("register read during a main reset did not end with reg_ack and reg_error");
+        wait_cycles(3);
+        if (cmd_ready !== 1'b0 || cmd_done !== 1'b0 || cmd_error !== 1'b0 || lane_rd_valid !== '0)
+            fail($sformatf("in main reset: cmd_ready %b cmd_done %b cmd_error %b lane_rd_valid %08h", cmd_ready,
+                           cmd_done, cmd_error, lane_rd_valid));
+        for (int i = first_pass; i < history.size(); i++)
+            if (history[i].done_edge < edge_count)
+                fail($sformatf("bench: pass %0d ended before the main reset", history[i].number));
+
+        // Release just after a reg_clk edge. A request first sampled at the
+        // second reg_clk edge after the release still fails.
+        @(posedge reg_clk);
+        #(0.3);
+        rst_n     = 1'b1;
+        rise_edge = edge_count;
+        @(posedge reg_clk);
+        reg_access(1'b0, ILV_ADDR_ID, '0, 1'b1, 1'b0, '0);
+        if (!reg_result_acked || !reg_result_error)
+            fail("register access first sampled at the second reg_clk edge after rst_n rises did not fail");
+        wait_accepted();
+        p = last_pass();
+        if (p.accept_edge != rise_edge + 4)
+            fail($sformatf("command held through a main reset accepted at edge %0d, expected %0d", p.accept_edge,
+                           rise_edge + 4));
+
+        // Every register but the table cleared, the table kept
+        read_registers(200);
+        reg_write_ok(ILV_ADDR_LDPC_TABLE + 205, 32'h0012_3456);
+        reg_read_expect(ILV_ADDR_LDPC_TABLE + 205, 32'h0012_3456);
+        check_area(5, 192, 0, 7, 1'b1);
+        wait_idle();
+        read_counters();
+
+        // Second reset in mid-pass: command and register read from the first
+        // cycle each allows, against registers written just before
+        reg_write_ok(ILV_ADDR_REC_LANE, 32'h0007_0305);
+        reg_write_ok(ILV_ADDR_DIL_S, 32'h2);
+        issue(make_command(ILV_MODE_QPP, ILV_ORDER_NATURAL, ILV_KIND_MODIFY, 25, 5, 192, 0), 0, 1'b1);
+        wait_accepted();
+        wait_cycles(60);
+        late_main_reset_pulse(2.5);
+        rise_edge = edge_count;
+        issue(make_command(ILV_MODE_QPP, ILV_ORDER_NATURAL, ILV_KIND_MODIFY, 3, 5, 192, 0), 0, 1'b1);
+        do begin
+            @(posedge reg_clk);
+            #(0.1);
+        end while (reg_main_release != 2);
+        reg_read_expect(ILV_ADDR_REC_LANE, '0);
+        reg_read_expect(ILV_ADDR_DIL_S, '0);
+        wait_accepted();
+        p = last_pass();
+        if (p.accept_edge != rise_edge + 4)
+            fail($sformatf("command after a main reset accepted at edge %0d, expected %0d", p.accept_edge,
+                           rise_edge + 4));
+        check_area(5, 192, 0, 32, 1'b1);
+        wait_idle();
+        read_counters();
+        read_registers(200);
+    endtask
+
+    task automatic run_reg_reset_traffic();
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        noisy_lanes = 1'b1;
+        load_nonzero_state(210);
+
+        // Passes running and queued, and a write in flight
+        fill(5, 192, 0);
+        issue(make_command(ILV_MODE_QPP, ILV_ORDER_INTERLEAVED, ILV_KIND_MODIFY, 32, 5, 192, 0));
+        issue(make_command(ILV_MODE_QPP, ILV_ORDER_NATURAL, ILV_KIND_MODIFY, 9, 5, 192, 0));
+        wait_accepted();
+        wait_cycles(70);
+        old_value = shadow_table[215];
+        new_value = 32'h0005_0777;
+        fork
+            reg_access(1'b1, ILV_ADDR_LDPC_TABLE + 215, new_value, 1'b0, 1'b0, '0);
+            begin
+                wait (reg_req === 1'b1);
+                @(posedge reg_clk);
+                #(1.9);
+                reg_rst_n = 1'b0;
+            end
+        join
+        if (reg_result_acked)
+            fail("access in flight at a register port reset was acknowledged");
+
+        // In reset: commands keep being taken and completed
+        issue(make_command(6, 0, ILV_KIND_READ, 4, 5, 32, 0));
+        issue(make_command(ILV_MODE_QPP, ILV_ORDER_INTERLEAVED, ILV_KIND_MODIFY, 5, 5, 192, 0));
+        wait_accepted();
+        repeat (3) @(posedge reg_clk);
+        if (!history[history.size() - 2].failed || history[history.size() - 2].done_edge > edge_count)
+            fail("bench: invalid command did not complete during the register port reset");
+        if (reg_ack !== 1'b0 || reg_error !== 1'b0)
+            fail($sformatf("in register port reset: reg_ack %b reg_error %b", reg_ack, reg_error));
+        #(0.8);
+        reg_rst_n = 1'b1;
+
+        // Request from the first cycle after the reset ends
+        @(posedge reg_clk);
+        @(posedge reg_clk);
+        reg_access(1'b0, ILV_ADDR_LDPC_TABLE + 215, '0, 1'b0, 1'b0, '0);
+        if (!reg_result_acked || reg_result_error)
+            fail("register read from the first cycle after reg_rst_n ends was not taken");
+        else if (reg_result_data !== old_value && reg_result_data !== new_value)
+            fail($sformatf("table entry after a write met reg_rst_n: %08h, neither %08h nor %08h", reg_result_data,
+                           old_value, new_value));
+        shadow_table[215] = reg_result_data;
+        table_known[215]  = 1'b1;
+
+        // Registers, table and counters kept
+        read_registers(210);
+        check_area(5, 192, 0);
+        wait_idle();
+        read_counters();
+    endtask
+
     task automatic run_registers();
         logic [31:0] value;
         ilv_code_t   code;
@@ -1981,7 +2227,27 @@ module jerboa_ilv_tb;
         reg_hold_cycles      = 0;
 
         start_run();
-        case (test_name)
+        tests = test_name;
+        while (tests.len() != 0) begin
+            string name;
+            int    cut;
+            cut = tests.len();
+            for (int i = 0; i < tests.len(); i++)
+                if (tests[i] == ",") begin
+                    cut = i;
+                    break;
+                end
+            name  = tests.substr(0, cut - 1);
+            tests = (cut < tests.len()) ? tests.substr(cut + 1, tests.len() - 1) : "";
+            run_test(name);
+        end
+        wait_cycles(10);
+        finish_run();
+    end
+
+    // A run may name several tests, separated by commas, in order.
+    task automatic run_test(string name);
+        case (name)
             "workload":    run_workload();
             "modes":       run_modes();
             "latency":     run_latency();
@@ -1994,10 +2260,10 @@ module jerboa_ilv_tb;
             "reset_edges": run_reset_edges();
             "hazards":     run_hazards();
             "windows":     run_windows();
-            default:       fail($sformatf("unknown test %s", test_name));
+            "main_reset_traffic": run_main_reset_traffic();
+            "reg_reset_traffic":  run_reg_reset_traffic();
+            default:       fail($sformatf("unknown test %s", name));
         endcase
-        wait_cycles(10);
-        finish_run();
-    end
+    endtask
 
 endmodule

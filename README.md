@@ -81,6 +81,9 @@ The mutant checks of both levels pass with survivors. One test added after
 the runs kills two of them; thirteen others were argued from the RTL to
 change nothing that the ports show, and one (`reg_rdata` taking a response
 before `reg_ack`) has no test, since the interface specification defines
-`reg_rdata` only with `reg_ack` (runs/records/signoff_first_pass.rst).
+`reg_rdata` only with `reg_ack` (runs/records/signoff_first_pass.rst). The
+bench now checks `reg_rdata` at both edges of the `reg_ack` cycle, but that
+mutant changes the port only outside the cycle, and the reset and register
+runs pass on it in simulation, so it still survives.
 
 Section 6 of the integration notes lists what is open.
