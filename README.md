@@ -55,7 +55,9 @@ sign-off command (runs 17 and 25); their misses stand in
 signoff/pending. The project's own checks of scan, reset, flat timing, skew
 and the floorplan targets ran on the quadrant's final database and the top's
 routed one (runs/own_checks.txt), and each was seen to fail on a bad input
-(runs/own_checks_bad.txt).
+(runs/own_checks_bad.txt). The testbench's reset and register-handshake
+checks were seen to fail on five deliberate RTL bugs from tests/cases,
+applied to scratch copies of the RTL (runs/bench_bad_inputs.txt).
 
 The quadrant misses setup by 12.1 ps at SS, its output budget by 7.4 ps, its
 drop budget (1.12% against 1.0%) and the clock-pin and data slew limits. A
