@@ -76,7 +76,7 @@ flat_inputs = $(if $(filter $(FINAL_STAGE),$(CHECK_STAGE)),,$(QUADRANT_NETLIST) 
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-scan check-reset-sim check-flat-timing check-skew check-targets own-checks
+.PHONY: check-scan check-reset-sim check-flat-timing check-skew check-targets check-drop own-checks
 
 # Every chain of the quadrant alone, then all 40 through the top
 check-scan:
@@ -126,8 +126,15 @@ check-targets:
 	    $(check_openroad) scripts/targets.tcl
 
 # Every check runs, and the verdict comes at the end
+# Drop of both levels from their sign-off runs, and the quadrants' power in
+# the top's drop analysis
+drop_inputs = QUADRANT_REPORT=$(SIGNOFF_OUT)/ilv_quadrant/report.json TOP_IR=$(SIGNOFF_OUT)/jerboa_ilv/ir
+
+check-drop:
+	$(drop_inputs) TOP_REPORT=$(SIGNOFF_OUT)/jerboa_ilv/report.json tclsh scripts/drop_sum.tcl
+
 own-checks:
-	@failed=""; for check in scan reset-sim flat-timing skew targets handoff-sdc; do \
+	@failed=""; for check in scan reset-sim flat-timing skew targets handoff-sdc drop; do \
 	    $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
@@ -149,7 +156,7 @@ define expect_failure
 	    tail -n 20 $(BAD)/$(1).log; echo "$(1): failed, but not on $(2)"; exit 1; }
 endef
 
-.PHONY: bad-scan bad-reset-sim bad-flat-timing bad-skew bad-targets own-checks-bad
+.PHONY: bad-scan bad-reset-sim bad-flat-timing bad-skew bad-targets bad-drop own-checks-bad
 
 bad_scan = scripts/scan_shift.sh $(BAD)/scan ilv_quadrant $(Q)/3_scan_chains.txt \
     -- $(BAD)/scan/ilv_quadrant.v
@@ -193,9 +200,14 @@ bad-targets:
 	    tests/cases/targets_lane_pin_moved.tcl,$(BAD)/targets_case.log)
 	$(call expect_failure,targets,top pins north,$(bad_targets))
 
+bad-drop:
+	@mkdir -p $(BAD)
+	sed -f tests/cases/drop_top_over.sed $(SIGNOFF_OUT)/jerboa_ilv/report.json > $(BAD)/drop_top_report.json
+	$(call expect_failure,drop,drop VSS both levels,$(drop_inputs) TOP_REPORT=$(BAD)/drop_top_report.json tclsh scripts/drop_sum.tcl)
+
 # Every bad input must fail its check
 own-checks-bad:
-	@failed=""; for check in scan reset-sim flat-timing skew targets pins handoff-sdc; do \
+	@failed=""; for check in scan reset-sim flat-timing skew targets pins handoff-sdc drop; do \
 	    $(MAKE) --no-print-directory bad-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS BAD INPUTS NOT CAUGHT:$$failed"; exit 1; fi; \

@@ -84,13 +84,18 @@ foreach rail {VDD VSS} {
 # --------------------------------------------------------------------------
 
 # The top's analysis sets each instance's power by name. Each quadrant must
-# carry the power of the quadrant's own run, within 1%, so that its current
-# is drawn at its supply pins.
-if {![dict exists $quadrant checks power figures power_mw value]} {
-    puts "quadrant report has no power_mw"
-    exit 1
+# carry the power of the quadrant's own run with its SRAMs at the
+# requirements' figures (16 of 2.5 mW and 3 of 1.0 mW), within 1%, so that
+# its current is drawn at its supply pins.
+set sram_mw 43.0
+foreach figure {power_mw macro_power_mw} {
+    if {![dict exists $quadrant checks power figures $figure value]} {
+        puts "quadrant report has no $figure"
+        exit 1
+    }
 }
-set quadrant_mw [dict get $quadrant checks power figures power_mw value]
+set quadrant_mw [expr {[dict get $quadrant checks power figures power_mw value] \
+    - [dict get $quadrant checks power figures macro_power_mw value] + $sram_mw}]
 set ir_dir [input_file TOP_IR]
 foreach rail {VDD VSS} {
     set script $ir_dir/$rail.tcl
