@@ -1432,9 +1432,11 @@ module jerboa_ilv_tb;
         wait_idle();
         read_counters();
 
-        // Reads meeting write-backs on one row, 256 offsets and 32 steps apart
+        // Reads meeting write-backs on one row, 256 offsets apart. At L = 20 a
+        // read meets the write-back of the slot 32 slots before it, which is
+        // 32 / SHARE steps back, so the step offset scales with SHARE.
         r             = ilv_natural_registers();
-        r.step_offset = 8;
+        r.step_offset = 256 / ((20 + READ_LEAD + WRITE_LAG) / SHARE);
         r.lane_a      = 1;
         wait_accepted();
         set_registers(r);
