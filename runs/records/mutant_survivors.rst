@@ -10,7 +10,10 @@ lock,design,bench,coverage,mutants -j 4`` at commit 3805dc0, the RTL of the
 freeze with 16 recursion units and the bench whose ``test=collide`` sets the
 step offset of its row-collision pass from ``RECURSION_UNITS``. Every run of
 the bench passed at both levels, so coverage and mutants were judged on this
-RTL for the first time. The results are listed below.
+RTL for the first time. The row-collision pass of ``test=collide`` drops 776
+reads at 16 units. On a scratch copy of the RTL built with 32 units, outside
+the repository, it drops 829 and ``test=collide`` and ``test=hazards`` pass.
+The results of the sign-off runs are listed below.
 
 ================  ========  ==========  ==========  ========  ========
 Level             Bench     Lines       Branches    Mutants   Control
