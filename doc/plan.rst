@@ -949,18 +949,18 @@ recursion copies the pass terms of ``u_control`` beside itself, because the
 window reached the far banks' recursions in one cycle, and an assertion shows
 that the copies equal their sources whenever a step uses them.
 
-The sign-off command's bench passes every run at both levels except
-``test=collide``, which fails its own check that the row-collision pass drops
-a read. It fails in the same way at 16 units on the RTL before the change,
-because its crafted pass places reads and write-backs on one row for one step
-a cycle. Coverage and mutants need every run to pass, so the sign-off command
-has not judged them on this RTL. A run of the same checks at commit c5b33e6
-with ``test=collide`` left out of the bench list gives the figures below, as
-the mutants caught of those drawn over all modules and in control logic.
+The bench's ``test=collide`` then failed its own check that the
+row-collision pass drops a read, since its crafted pass placed reads and
+write-backs on one row for one step a cycle. Its step offset now follows the
+number of recursion units (commit 3805dc0), with every check unchanged, and
+776 reads are dropped at 16 units. The sign-off command's bench, coverage and
+mutant checks at that commit give the figures below, as the mutants caught of
+those drawn over all modules and in control logic. The survivors are argued
+in runs/records/mutant_survivors.rst.
 
 ================  ==========  ==========  ========  ========
 Level             Lines       Branches    Mutants   Control
 ================  ==========  ==========  ========  ========
 ``ilv_quadrant``  495 of 495  164 of 164  27 of 30  18 of 20
-``jerboa_ilv``    874 of 874  313 of 314  27 of 30  16 of 20
+``jerboa_ilv``    872 of 872  313 of 314  27 of 30  16 of 20
 ================  ==========  ==========  ========  ========

@@ -109,8 +109,26 @@ if {$step eq "global"} {
         repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
         repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
         detailed_placement
-        tee -variable messages [list global_route -end_incremental -verbose \
+
+        # The incremental route after repair clears little overflow at a
+        # time: on the 53% quadrant it ran 19 rounds over 7,141 nets in 40
+        # minutes without ending, and a full route at the same adjustment left
+        # 12 overflowing edges on M4 and M5 (GRT-0704 asked for 20% in place
+        # of 25%). The incremental route is cut short, and a full route with
+        # the adjustment five points lower follows if it leaves any.
+        tee -variable messages [list global_route -end_incremental -allow_congestion \
+            -congestion_iterations 5 -verbose \
             -congestion_report_file $out_dir/5_1_grt_congestion_repair.rpt]
+        set overflow [route_overflow $messages]
+        if {$overflow != 0} {
+            set adjustment [expr {$::env(LAYER_ADJUSTMENT) - 0.05}]
+            puts "Incremental route after repair left overflow $overflow,\
+                routing again at adjustment $adjustment"
+            set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) $adjustment
+            tee -variable messages [list global_route -allow_congestion -verbose \
+                -congestion_iterations 30 \
+                -congestion_report_file $out_dir/5_1_grt_congestion_repair.rpt]
+        }
         check_placement -verbose
         set overflow [route_overflow $messages]
         set summary [open $report a]
