@@ -75,7 +75,7 @@ set m5_pitch [um [[$tech findLayer M5] getPitch]]
 # Port buffer strips, and the channel between the quadrants of a row
 set west_strip  [snap_up 6.0 $m5_pitch]
 set south_strip [snap_up 4.0 $row_h]
-set row_channel 4.0
+set row_channel 6.0
 
 # The LDPC table stands upright at the west end of the spine, with 9 um above
 # and below it for its halo and rows of spine logic. With 3 um, the global
@@ -88,7 +88,10 @@ set spine_h [snap_up [expr {$table_h + 2 * $spine_margin}] $row_h]
 set quad_x_west  $west_strip
 # The eastern pair stands a whole number of the quadrant's 2.16 um strap
 # pitch from the western pair, so that one M5 strap phase in the spine
-# leaves the tracks in front of every quadrant's spine-edge pins free.
+# leaves the tracks in front of every quadrant's spine-edge pins free. The
+# channel between a row's quadrants holds a pair of the top's M8 straps
+# between the quadrants' own M8 grids: at 4.4 um pdngen could not fit one
+# (PDN-0179).
 set strap_pitch  2.16
 set quad_x_east  [expr {$quad_x_west + [snap_up [expr {$quad_w + $row_channel}] $strap_pitch]}]
 set quad_y_south $south_strip
