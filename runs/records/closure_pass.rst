@@ -38,3 +38,31 @@ from the pass inputs into ``u_control``, which the new spine input budget of
 2,996 in its first pass and was stopped in its third, since the RTL change
 replaced the netlist. The trial showed that the arrangement of the first pass
 routes at 53% with 16 units, so the floorplan was kept as it is.
+
+Quadrant of the RTL change (run 27)
+-----------------------------------
+
+The RTL change gave 32,590 cells (4,234 um2) and a die of 142.29 x 123.93 um
+(17,634 um2) at 53%, built by ``make quadrant THREADS=8``. Its first global
+route converged with no overflow (44.8% usage), but the incremental route
+after timing repair did not: it ran 19 rounds over 7,141 nets in 40 minutes
+and was stopped. A full route at the same 25% adjustment then left 12
+overflowing edges on M4 and M5, and the router's own message asked for 20%::
+
+    Total          1360250        667184           49.05%             1 /  1 / 12
+    [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 20%
+
+The flow now cuts the incremental route short at five rounds and, if it
+leaves overflow, routes again in full at five points less adjustment. That
+route converged at 20% with no overflow::
+
+    Total          1408007        623210           44.26%             0 /  0 /  0
+    After repair, overflow 0
+    slow setup WNS   -30.5 ps  TNS    -254.1 ps  hold WNS    24.2 ps
+    fast setup WNS    77.3 ps  TNS       0.0 ps  hold WNS   -10.9 ps
+
+The clock tree took the 38 SRAM clock pins off the tree and gave each a
+buffer of its own. The worst paths at global route are the banks'
+``read_offset_held`` and write-return registers, the new pass-term copies in
+``g_bank[3].u_recursion`` and the units' reset copies, which take
+``reset_n`` from the spine edge.
