@@ -30,16 +30,24 @@ sdc  = ["constraints/ilv_quadrant_shift.sdc"]
 [[timing.port]]
 name      = ["lane_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+input_ns  = [-0.030, 0.500]
+output_ns = [0.010, 0.420]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["reset_n"]
+modes     = ["func"]
+input_ns  = [-0.030, 0.620]
+output_ns = [0.0, 0.600]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.570]
-output_ns = [0.0, 0.695]
+input_ns  = [-0.030, 0.470]
+output_ns = [-0.015, 0.600]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
