@@ -128,10 +128,6 @@ built     = "build/views/ilv_quadrant/*.lib"
 committed = "views/ilv_quadrant/*.sdc"
 built     = "build/views/ilv_quadrant/*.sdc"
 
-[[rebuilt]]
-committed = "views/budgets/budgets*"
-built     = "build/views/budgets/budgets*"
-
 # ----------------------------------------------------------------------------
 # Faults of the design reviews
 # ----------------------------------------------------------------------------

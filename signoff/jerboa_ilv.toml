@@ -161,6 +161,12 @@ built     = "build/views/jerboa_ilv/*.sdc"
 committed = "views/pins/*.csv"
 built     = "build/views/pins/*.csv"
 
+# The budget set comes from flat timing of both levels, so the top's run
+# compares it; the quadrant's run then needs nothing built after it.
+[[rebuilt]]
+committed = "views/budgets/budgets*"
+built     = "build/views/budgets/budgets*"
+
 # ----------------------------------------------------------------------------
 # Faults of the design reviews and the floorplan
 # ----------------------------------------------------------------------------
