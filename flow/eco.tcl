@@ -150,7 +150,9 @@ if {[file exists $out_dir/5_2_route_drc.rpt]} {
 }
 puts "Nets rerouted: $changed, with route markers: [llength $marked]"
 
-global_route -end_incremental -verbose
+# As after the global route's repair, the incremental route is held to a
+# few rounds; the detailed route clears what little overflow it leaves.
+global_route -end_incremental -allow_congestion -congestion_iterations 5 -verbose
 detailed_route -output_drc $out_dir/7_eco_drc.rpt \
     -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
