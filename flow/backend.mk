@@ -18,6 +18,7 @@ $(Q)/%: export CELL_PADDING     := 1
 $(Q)/%: export HOLD_MARGIN      := 15
 $(Q)/%: export SETUP_MARGIN     := 5
 $(Q)/%: export LAYER_ADJUSTMENT := 0.25
+$(Q)/%: export DETAIL_ITERATIONS := 20
 $(Q)/%: export BLOCK_LIBS_SLOW  :=
 $(Q)/%: export BLOCK_LIBS_FAST  :=
 $(Q)/%: STREAM_LEFS             := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)
@@ -40,6 +41,12 @@ $(T)/%: STREAM_GDS              := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(BASE)_22
 $(T)/%: BLOCK_GDS               := $(Q)/7_final.gds
 
 export ROUTE_ITERATIONS ?= 64
+
+# The 53% quadrant's detailed route was down to two markers by its 13th pass
+# and kept them for the next five at 1.5 minutes each (run 27). Its first
+# route stops at 20 passes, and the ECO round routes again every net that
+# still has a marker.
+export DETAIL_ITERATIONS ?= $(ROUTE_ITERATIONS)
 
 # Each level ends with one ECO round on its routed database, whose result is
 # the hand-off.

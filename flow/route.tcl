@@ -166,7 +166,7 @@ if {$step eq "global"} {
     # ----------------------------------------------------------------------
 
     detailed_route -output_drc $out_dir/5_2_route_drc.rpt -output_maze $out_dir/5_2_route_maze.log \
-        -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+        -droute_end_iter $::env(DETAIL_ITERATIONS) -verbose 1
 
     set markers 0
     if {[file exists $out_dir/5_2_route_drc.rpt]} {
