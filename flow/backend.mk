@@ -34,6 +34,7 @@ $(T)/%: export CELL_PADDING     := 0
 $(T)/%: export HOLD_MARGIN      := 15
 $(T)/%: export SETUP_MARGIN     := 5
 $(T)/%: export LAYER_ADJUSTMENT := 0.15
+$(T)/%: export DETAIL_ITERATIONS := 24
 $(T)/%: export BLOCK_LIBS_SLOW  := $(QV)/ilv_quadrant_slow.lib
 $(T)/%: export BLOCK_LIBS_FAST  := $(QV)/ilv_quadrant_fast.lib
 $(T)/%: STREAM_LEFS             := $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(QV)/ilv_quadrant.lef
@@ -43,9 +44,10 @@ $(T)/%: BLOCK_GDS               := $(Q)/7_final.gds
 export ROUTE_ITERATIONS ?= 64
 
 # The 53% quadrant's detailed route was down to two markers by its 13th pass
-# and kept them for the next five at 1.5 minutes each (run 27). Its first
-# route stops at 20 passes, and the ECO round routes again every net that
-# still has a marker.
+# and kept them for the next five at 1.5 minutes each (run 27). The first
+# detailed route of each level stops after a few more passes than it needed
+# (the top's took 67 minutes in run 24), and the ECO round routes again
+# every net that still has a marker.
 export DETAIL_ITERATIONS ?= $(ROUTE_ITERATIONS)
 
 # Each level ends with one ECO round on its routed database, whose result is
