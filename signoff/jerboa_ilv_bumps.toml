@@ -2,7 +2,7 @@
 # jerboa_ilv_bumps.toml : bump feed points, written by scripts/bump_sources.tcl
 # ============================================================================
 
-# Die of 326.916 x 337.770 um, from build/jerboa_ilv/2_pdn.odb
+# Die of 303.372 x 316.170 um, from build/jerboa_ilv/2_pdn.odb
 [power]
 sources.VDD = [
   ["M9", 12.000, 12.000],
@@ -120,11 +120,6 @@ sources.VDD = [
   ["M9", 300.000, 20.000],
   ["M9", 300.000, 24.000],
   ["M9", 300.000, 28.000],
-  ["M9", 308.000, 12.000],
-  ["M9", 308.000, 16.000],
-  ["M9", 308.000, 20.000],
-  ["M9", 308.000, 24.000],
-  ["M9", 308.000, 28.000],
   ["M9", 12.000, 52.000],
   ["M9", 12.000, 56.000],
   ["M9", 12.000, 60.000],
@@ -240,11 +235,6 @@ sources.VDD = [
   ["M9", 300.000, 60.000],
   ["M9", 300.000, 64.000],
   ["M9", 300.000, 68.000],
-  ["M9", 308.000, 52.000],
-  ["M9", 308.000, 56.000],
-  ["M9", 308.000, 60.000],
-  ["M9", 308.000, 64.000],
-  ["M9", 308.000, 68.000],
   ["M9", 12.000, 92.000],
   ["M9", 12.000, 96.000],
   ["M9", 12.000, 100.000],
@@ -360,11 +350,6 @@ sources.VDD = [
   ["M9", 300.000, 100.000],
   ["M9", 300.000, 104.000],
   ["M9", 300.000, 108.000],
-  ["M9", 308.000, 92.000],
-  ["M9", 308.000, 96.000],
-  ["M9", 308.000, 100.000],
-  ["M9", 308.000, 104.000],
-  ["M9", 308.000, 108.000],
   ["M9", 12.000, 132.000],
   ["M9", 12.000, 136.000],
   ["M9", 12.000, 140.000],
@@ -480,11 +465,6 @@ sources.VDD = [
   ["M9", 300.000, 140.000],
   ["M9", 300.000, 144.000],
   ["M9", 300.000, 148.000],
-  ["M9", 308.000, 132.000],
-  ["M9", 308.000, 136.000],
-  ["M9", 308.000, 140.000],
-  ["M9", 308.000, 144.000],
-  ["M9", 308.000, 148.000],
   ["M9", 12.000, 172.000],
   ["M9", 12.000, 176.000],
   ["M9", 12.000, 180.000],
@@ -600,11 +580,6 @@ sources.VDD = [
   ["M9", 300.000, 180.000],
   ["M9", 300.000, 184.000],
   ["M9", 300.000, 188.000],
-  ["M9", 308.000, 172.000],
-  ["M9", 308.000, 176.000],
-  ["M9", 308.000, 180.000],
-  ["M9", 308.000, 184.000],
-  ["M9", 308.000, 188.000],
   ["M9", 12.000, 212.000],
   ["M9", 12.000, 216.000],
   ["M9", 12.000, 220.000],
@@ -720,11 +695,6 @@ sources.VDD = [
   ["M9", 300.000, 220.000],
   ["M9", 300.000, 224.000],
   ["M9", 300.000, 228.000],
-  ["M9", 308.000, 212.000],
-  ["M9", 308.000, 216.000],
-  ["M9", 308.000, 220.000],
-  ["M9", 308.000, 224.000],
-  ["M9", 308.000, 228.000],
   ["M9", 12.000, 252.000],
   ["M9", 12.000, 256.000],
   ["M9", 12.000, 260.000],
@@ -840,11 +810,6 @@ sources.VDD = [
   ["M9", 300.000, 260.000],
   ["M9", 300.000, 264.000],
   ["M9", 300.000, 268.000],
-  ["M9", 308.000, 252.000],
-  ["M9", 308.000, 256.000],
-  ["M9", 308.000, 260.000],
-  ["M9", 308.000, 264.000],
-  ["M9", 308.000, 268.000],
   ["M9", 12.000, 292.000],
   ["M9", 12.000, 296.000],
   ["M9", 12.000, 300.000],
@@ -960,11 +925,6 @@ sources.VDD = [
   ["M9", 300.000, 300.000],
   ["M9", 300.000, 304.000],
   ["M9", 300.000, 308.000],
-  ["M9", 308.000, 292.000],
-  ["M9", 308.000, 296.000],
-  ["M9", 308.000, 300.000],
-  ["M9", 308.000, 304.000],
-  ["M9", 308.000, 308.000],
 ]
 sources.VSS = [
   ["M9", 32.000, 32.000],
@@ -1072,16 +1032,6 @@ sources.VSS = [
   ["M9", 288.000, 40.000],
   ["M9", 288.000, 44.000],
   ["M9", 288.000, 48.000],
-  ["M9", 312.000, 32.000],
-  ["M9", 312.000, 36.000],
-  ["M9", 312.000, 40.000],
-  ["M9", 312.000, 44.000],
-  ["M9", 312.000, 48.000],
-  ["M9", 320.000, 32.000],
-  ["M9", 320.000, 36.000],
-  ["M9", 320.000, 40.000],
-  ["M9", 320.000, 44.000],
-  ["M9", 320.000, 48.000],
   ["M9", 32.000, 72.000],
   ["M9", 32.000, 76.000],
   ["M9", 32.000, 80.000],
@@ -1187,16 +1137,6 @@ sources.VSS = [
   ["M9", 288.000, 80.000],
   ["M9", 288.000, 84.000],
   ["M9", 288.000, 88.000],
-  ["M9", 312.000, 72.000],
-  ["M9", 312.000, 76.000],
-  ["M9", 312.000, 80.000],
-  ["M9", 312.000, 84.000],
-  ["M9", 312.000, 88.000],
-  ["M9", 320.000, 72.000],
-  ["M9", 320.000, 76.000],
-  ["M9", 320.000, 80.000],
-  ["M9", 320.000, 84.000],
-  ["M9", 320.000, 88.000],
   ["M9", 32.000, 112.000],
   ["M9", 32.000, 116.000],
   ["M9", 32.000, 120.000],
@@ -1302,16 +1242,6 @@ sources.VSS = [
   ["M9", 288.000, 120.000],
   ["M9", 288.000, 124.000],
   ["M9", 288.000, 128.000],
-  ["M9", 312.000, 112.000],
-  ["M9", 312.000, 116.000],
-  ["M9", 312.000, 120.000],
-  ["M9", 312.000, 124.000],
-  ["M9", 312.000, 128.000],
-  ["M9", 320.000, 112.000],
-  ["M9", 320.000, 116.000],
-  ["M9", 320.000, 120.000],
-  ["M9", 320.000, 124.000],
-  ["M9", 320.000, 128.000],
   ["M9", 32.000, 152.000],
   ["M9", 32.000, 156.000],
   ["M9", 32.000, 160.000],
@@ -1417,16 +1347,6 @@ sources.VSS = [
   ["M9", 288.000, 160.000],
   ["M9", 288.000, 164.000],
   ["M9", 288.000, 168.000],
-  ["M9", 312.000, 152.000],
-  ["M9", 312.000, 156.000],
-  ["M9", 312.000, 160.000],
-  ["M9", 312.000, 164.000],
-  ["M9", 312.000, 168.000],
-  ["M9", 320.000, 152.000],
-  ["M9", 320.000, 156.000],
-  ["M9", 320.000, 160.000],
-  ["M9", 320.000, 164.000],
-  ["M9", 320.000, 168.000],
   ["M9", 32.000, 192.000],
   ["M9", 32.000, 196.000],
   ["M9", 32.000, 200.000],
@@ -1532,16 +1452,6 @@ sources.VSS = [
   ["M9", 288.000, 200.000],
   ["M9", 288.000, 204.000],
   ["M9", 288.000, 208.000],
-  ["M9", 312.000, 192.000],
-  ["M9", 312.000, 196.000],
-  ["M9", 312.000, 200.000],
-  ["M9", 312.000, 204.000],
-  ["M9", 312.000, 208.000],
-  ["M9", 320.000, 192.000],
-  ["M9", 320.000, 196.000],
-  ["M9", 320.000, 200.000],
-  ["M9", 320.000, 204.000],
-  ["M9", 320.000, 208.000],
   ["M9", 32.000, 232.000],
   ["M9", 32.000, 236.000],
   ["M9", 32.000, 240.000],
@@ -1647,16 +1557,6 @@ sources.VSS = [
   ["M9", 288.000, 240.000],
   ["M9", 288.000, 244.000],
   ["M9", 288.000, 248.000],
-  ["M9", 312.000, 232.000],
-  ["M9", 312.000, 236.000],
-  ["M9", 312.000, 240.000],
-  ["M9", 312.000, 244.000],
-  ["M9", 312.000, 248.000],
-  ["M9", 320.000, 232.000],
-  ["M9", 320.000, 236.000],
-  ["M9", 320.000, 240.000],
-  ["M9", 320.000, 244.000],
-  ["M9", 320.000, 248.000],
   ["M9", 32.000, 272.000],
   ["M9", 32.000, 276.000],
   ["M9", 32.000, 280.000],
@@ -1762,129 +1662,4 @@ sources.VSS = [
   ["M9", 288.000, 280.000],
   ["M9", 288.000, 284.000],
   ["M9", 288.000, 288.000],
-  ["M9", 312.000, 272.000],
-  ["M9", 312.000, 276.000],
-  ["M9", 312.000, 280.000],
-  ["M9", 312.000, 284.000],
-  ["M9", 312.000, 288.000],
-  ["M9", 320.000, 272.000],
-  ["M9", 320.000, 276.000],
-  ["M9", 320.000, 280.000],
-  ["M9", 320.000, 284.000],
-  ["M9", 320.000, 288.000],
-  ["M9", 32.000, 312.000],
-  ["M9", 32.000, 316.000],
-  ["M9", 32.000, 320.000],
-  ["M9", 32.000, 324.000],
-  ["M9", 32.000, 328.000],
-  ["M9", 40.000, 312.000],
-  ["M9", 40.000, 316.000],
-  ["M9", 40.000, 320.000],
-  ["M9", 40.000, 324.000],
-  ["M9", 40.000, 328.000],
-  ["M9", 48.000, 312.000],
-  ["M9", 48.000, 316.000],
-  ["M9", 48.000, 320.000],
-  ["M9", 48.000, 324.000],
-  ["M9", 48.000, 328.000],
-  ["M9", 72.000, 312.000],
-  ["M9", 72.000, 316.000],
-  ["M9", 72.000, 320.000],
-  ["M9", 72.000, 324.000],
-  ["M9", 72.000, 328.000],
-  ["M9", 80.000, 312.000],
-  ["M9", 80.000, 316.000],
-  ["M9", 80.000, 320.000],
-  ["M9", 80.000, 324.000],
-  ["M9", 80.000, 328.000],
-  ["M9", 88.000, 312.000],
-  ["M9", 88.000, 316.000],
-  ["M9", 88.000, 320.000],
-  ["M9", 88.000, 324.000],
-  ["M9", 88.000, 328.000],
-  ["M9", 112.000, 312.000],
-  ["M9", 112.000, 316.000],
-  ["M9", 112.000, 320.000],
-  ["M9", 112.000, 324.000],
-  ["M9", 112.000, 328.000],
-  ["M9", 120.000, 312.000],
-  ["M9", 120.000, 316.000],
-  ["M9", 120.000, 320.000],
-  ["M9", 120.000, 324.000],
-  ["M9", 120.000, 328.000],
-  ["M9", 128.000, 312.000],
-  ["M9", 128.000, 316.000],
-  ["M9", 128.000, 320.000],
-  ["M9", 128.000, 324.000],
-  ["M9", 128.000, 328.000],
-  ["M9", 152.000, 312.000],
-  ["M9", 152.000, 316.000],
-  ["M9", 152.000, 320.000],
-  ["M9", 152.000, 324.000],
-  ["M9", 152.000, 328.000],
-  ["M9", 160.000, 312.000],
-  ["M9", 160.000, 316.000],
-  ["M9", 160.000, 320.000],
-  ["M9", 160.000, 324.000],
-  ["M9", 160.000, 328.000],
-  ["M9", 168.000, 312.000],
-  ["M9", 168.000, 316.000],
-  ["M9", 168.000, 320.000],
-  ["M9", 168.000, 324.000],
-  ["M9", 168.000, 328.000],
-  ["M9", 192.000, 312.000],
-  ["M9", 192.000, 316.000],
-  ["M9", 192.000, 320.000],
-  ["M9", 192.000, 324.000],
-  ["M9", 192.000, 328.000],
-  ["M9", 200.000, 312.000],
-  ["M9", 200.000, 316.000],
-  ["M9", 200.000, 320.000],
-  ["M9", 200.000, 324.000],
-  ["M9", 200.000, 328.000],
-  ["M9", 208.000, 312.000],
-  ["M9", 208.000, 316.000],
-  ["M9", 208.000, 320.000],
-  ["M9", 208.000, 324.000],
-  ["M9", 208.000, 328.000],
-  ["M9", 232.000, 312.000],
-  ["M9", 232.000, 316.000],
-  ["M9", 232.000, 320.000],
-  ["M9", 232.000, 324.000],
-  ["M9", 232.000, 328.000],
-  ["M9", 240.000, 312.000],
-  ["M9", 240.000, 316.000],
-  ["M9", 240.000, 320.000],
-  ["M9", 240.000, 324.000],
-  ["M9", 240.000, 328.000],
-  ["M9", 248.000, 312.000],
-  ["M9", 248.000, 316.000],
-  ["M9", 248.000, 320.000],
-  ["M9", 248.000, 324.000],
-  ["M9", 248.000, 328.000],
-  ["M9", 272.000, 312.000],
-  ["M9", 272.000, 316.000],
-  ["M9", 272.000, 320.000],
-  ["M9", 272.000, 324.000],
-  ["M9", 272.000, 328.000],
-  ["M9", 280.000, 312.000],
-  ["M9", 280.000, 316.000],
-  ["M9", 280.000, 320.000],
-  ["M9", 280.000, 324.000],
-  ["M9", 280.000, 328.000],
-  ["M9", 288.000, 312.000],
-  ["M9", 288.000, 316.000],
-  ["M9", 288.000, 320.000],
-  ["M9", 288.000, 324.000],
-  ["M9", 288.000, 328.000],
-  ["M9", 312.000, 312.000],
-  ["M9", 312.000, 316.000],
-  ["M9", 312.000, 320.000],
-  ["M9", 312.000, 324.000],
-  ["M9", 312.000, 328.000],
-  ["M9", 320.000, 312.000],
-  ["M9", 320.000, 316.000],
-  ["M9", 320.000, 320.000],
-  ["M9", 320.000, 324.000],
-  ["M9", 320.000, 328.000],
 ]
