@@ -153,8 +153,47 @@ puts "Nets rerouted: $changed, with route markers: [llength $marked]"
 # As after the global route's repair, the incremental route is held to a
 # few rounds; the detailed route clears what little overflow it leaves.
 global_route -end_incremental -allow_congestion -congestion_iterations 5 -verbose
-detailed_route -output_drc $out_dir/7_eco_drc.rpt \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+# The router can stop on a pin of an untouched net that the new cells next
+# to it leave without an access point (DRT-1231, on a scan enable pin in
+# run 27). That net's wires are destroyed and the route runs again, for at
+# most three such rounds.
+proc pin_net {block name} {
+    set name  [string map {\\ ""} $name]
+    set slash [string last / $name]
+    set inst  [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+        return "NULL"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL"} {
+        return "NULL"
+    }
+    return [$iterm getNet]
+}
+
+for {set round 1} {1} {incr round} {
+    if {![catch {tee -file $out_dir/7_eco_droute.log [list detailed_route \
+            -output_drc $out_dir/7_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) \
+            -verbose 1]} message]} {
+        break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} \
+        "$message\n[exec cat $out_dir/7_eco_droute.log]"]
+    if {$round > 3 || [llength $pins] == 0} {
+        error $message
+    }
+    foreach {match pin} $pins {
+        set net [pin_net $block $pin]
+        if {$net eq "NULL"} {
+            error "DRT-1231 on $pin, whose net was not found"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "No access point at $pin: net [$net getName] routed again"
+    }
+}
 
 regsub {^BUFx2} $::env(DRIVER_CELL) {} flavour
 filler_placement [list FILLER$flavour FILLERxp5$flavour]
