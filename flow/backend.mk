@@ -12,10 +12,13 @@ backend_openroad = $(OPENROAD) -threads $(THREADS) -no_init -no_splash -exit
 
 # Hold is repaired with a margin for the fast corner's extracted parasitics
 # and for flat timing across the boundary, which reads a few ps worse than
-# the block alone.
+# the block alone (4 to 6 ps on this kit). In the quadrant, 15 ps on top of
+# the 8 ps of hold uncertainty and the -30 ps input budgets took some 4,400
+# hold buffers on the port registers and cost setup 29 ps (run 29), so its
+# margin is 8 ps.
 $(Q)/%: export TOP_LAYER        := M5
 $(Q)/%: export CELL_PADDING     := 1
-$(Q)/%: export HOLD_MARGIN      := 15
+$(Q)/%: export HOLD_MARGIN      := 8
 $(Q)/%: export SETUP_MARGIN     := 5
 $(Q)/%: export LAYER_ADJUSTMENT := 0.25
 $(Q)/%: export DETAIL_ITERATIONS := 20

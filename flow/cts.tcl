@@ -186,6 +186,17 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# The quadrant's hold repair puts some 4,400 buffers on its port registers
+# (run 29), and their legalization moves cells: setup at SS went from -1.3
+# to -30.5 ps, on a weak gate whose loads had moved. Setup is repaired again
+# on the legal placement, keeping every hold buffer, and hold is checked
+# once more after the sizes change.
+repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
 # --------------------------------------------------------------------------
 # Reports
 # --------------------------------------------------------------------------

@@ -77,6 +77,14 @@ if {$step eq "global"} {
     set summary [open $report w]
     puts $summary "Global route overflow $overflow"
     close $summary
+    # Port delays count from the mean clock arrival at the registers, which
+    # the SDC finds from the timing it sees. Read before any parasitics, it
+    # took the mean from bare wires, and the repair at this stage chased
+    # hold misses of up to -40 ps at FF on port paths that the tree's stage
+    # had left at +8 ps (run 29). The SDC is read again over the global
+    # route's parasitics.
+    estimate_parasitics -global_routing
+    read_sdc $::env(SDC_FUNC)
     estimate_parasitics -global_routing
     report_corners $report
 
@@ -107,7 +115,12 @@ if {$step eq "global"} {
         # Buffer removal undid the long-wire buffers of read_offset_held,
         # 100 ps worse at each try, and its reroutes ended in GRT-0228.
         repair_timing -setup -repair_tns 100 -skip_buffer_removal -verbose
-        repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+        # Hold is not repaired here. The router's incremental reroute inside
+        # the hold repair stopped with GRT-0183 (heap underflow during 3D
+        # maze routing, a fault of the router) twice on the same scan net
+        # after some 40 rounds, and a full route after it aborted (run 29).
+        # The tree's stage repairs hold on estimated wires and the ECO round
+        # on the extracted parasitics, in both modes, without the router.
         detailed_placement
 
         # The incremental route after repair clears little overflow at a
@@ -138,6 +151,8 @@ if {$step eq "global"} {
             write_db $out_dir/5_1_grt_failed.odb
             error "global route after repair left overflow $overflow (or none was reported)"
         }
+        estimate_parasitics -global_routing
+        read_sdc $::env(SDC_FUNC)
         estimate_parasitics -global_routing
         report_corners $report
     }
