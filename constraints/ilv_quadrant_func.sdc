@@ -61,7 +61,11 @@ set_output_delay {*}$outside -min 10  $lane_outputs
 
 # Every spine port is registered in the quadrant and on the top's side, so
 # one budget covers all four placements. The reset comes from the top's
-# synchronizer across the spine and takes the longest.
+# synchronizer across the spine and takes the longest. Its 560 ps split the
+# cycle by measurement (plan, section 7): the quadrant of run 29 took 221 ps
+# from its pin to the farthest unit's reset copy and missed a 620 ps budget
+# by 26.6 ps at SS, while the top on that quadrant's global-route views
+# delivered the reset by 511 ps (run 30).
 set spine_inputs [get_ports {quad_index* scan_en scan_in* pass_* step_* \
     set_lane* set_bank* set_flag rd_from_top* wr_from_top*}]
 set spine_outputs [get_ports {scan_out* tag_bank* tag_valid* rd_to_top* wr_to_top* \
@@ -69,7 +73,7 @@ set spine_outputs [get_ports {scan_out* tag_bank* tag_valid* rd_to_top* wr_to_to
 
 set_input_delay  {*}$outside -max 470 $spine_inputs
 set_input_delay  {*}$outside -min -30 $spine_inputs
-set_input_delay  {*}$outside -max 620 [get_ports reset_n]
+set_input_delay  {*}$outside -max 560 [get_ports reset_n]
 set_input_delay  {*}$outside -min -30 [get_ports reset_n]
 set_output_delay {*}$outside -max 600 $spine_outputs
 set_output_delay {*}$outside -min -15 $spine_outputs

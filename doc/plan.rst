@@ -330,10 +330,17 @@ Port group      Delay  Top, setup at SS (ps)   Maximum      Top, hold at FF (ps)
 lane inputs     in     arrives by 476          500 ps       arrives from -19        -30 ps
 lane outputs    out    needs by 483            420 ps       needs until -34         10 ps
 spine inputs    in     arrives by 428          470 ps       arrives from -17        -30 ps
-reset_n         in     arrives by 596          620 ps       arrives from 214        -30 ps
+reset_n         in     arrives by 511 (1)      560 ps       arrives from 214        -30 ps
 spine outputs   out    needs by 360            600 ps       needs until 13          -15 ps
 scan shift      both   4,000 + 300 of wire     4.3 ns       not judged              0 ps
 ==============  =====  ======================  ===========  ======================  ===========
+
+(1) The reset's figure is that of the top built on the global-route views of
+the quadrant of run 29 (run 30), on estimated wires; run 25 read 596 ps when
+the main reset also fanned out to every register of the top. At 620 ps the
+quadrant of run 29 missed setup by 26.6 ps on its reset tree, which takes
+221 ps from the pin to the farthest unit's reset copy, so the budget was
+moved to 560 ps, between the two sides.
 
 An input budget is the latest arrival that the quadrant accepts, and an
 output budget the part of the cycle left to the top after the quadrant's

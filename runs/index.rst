@@ -40,6 +40,12 @@ No.  Commit       Level, stage     WNS ps   TNS ps    Hold ps   Overfl.  DRC    
 23   01976d4      top, GRT         -12.5    -20.7     +1.3      0        n/a       81.0%  89,078     signoff_first_pass.rst
 24   01976d4      top, route       -32.8    -544.0    +10.9     0        0         81.0%  89,078     signoff_first_pass.rst
 25   cfd94e1      top, sign-off    -32.8    -506.7    +5.3      0        0         81.0%  89,078     signoff_first_pass.rst
+26   7e23477      quadrant, GRT    -72.8    n/a       +7.6      0        not run   57.0%  n/a        closure_pass.rst
+27   100bb87      quadrant, GRT    -30.5    -254.1    -10.9     0        not run   n/a    n/a        closure_pass.rst
+27   221e025      quadrant, route  -54.0    -939      -4.3      0        2         n/a    n/a        closure_pass.rst
+28   b68ffa5      top, GRT trial   -1.2     n/a       +10.8     0        not run   n/a    n/a        closure_pass.rst
+29   69cc44b      quadrant, CTS    -2.3     -12.9     +8.0      n/a      n/a       60.0%  10,294     closure_pass.rst
+29   69cc44b      quadrant, GRT    -5.6     -25.6     -40.0     0        not run   60.0%  n/a        closure_pass.rst
 ===  ===========  ===============  =======  ========  ========  =======  ========  =====  =========  =====================
 
 Run 17 is the first full sign-off run of the quadrant (its figures are the

@@ -38,7 +38,7 @@ load_ff   = 5.0
 [[timing.port]]
 name      = ["reset_n"]
 modes     = ["func"]
-input_ns  = [-0.030, 0.620]
+input_ns  = [-0.030, 0.560]
 output_ns = [0.0, 0.600]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
