@@ -65,7 +65,7 @@ set_output_delay {*}$outside -min 10  $lane_outputs
 # cycle by measurement (plan, section 7): the quadrant of run 29 took 221 ps
 # from its pin to the farthest unit's reset copy and missed a 620 ps budget
 # by 26.6 ps at SS, while the top on that quadrant's global-route views
-# delivered the reset by 511 ps (run 30).
+# delivered the reset by 517 ps (run 30).
 set spine_inputs [get_ports {quad_index* scan_en scan_in* pass_* step_* \
     set_lane* set_bank* set_flag rd_from_top* wr_from_top*}]
 set spine_outputs [get_ports {scan_out* tag_bank* tag_valid* rd_to_top* wr_to_top* \

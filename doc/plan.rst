@@ -330,7 +330,7 @@ Port group      Delay  Top, setup at SS (ps)   Maximum      Top, hold at FF (ps)
 lane inputs     in     arrives by 476          500 ps       arrives from -19        -30 ps
 lane outputs    out    needs by 483            420 ps       needs until -34         10 ps
 spine inputs    in     arrives by 428          470 ps       arrives from -17        -30 ps
-reset_n         in     arrives by 511 (1)      560 ps       arrives from 214        -30 ps
+reset_n         in     arrives by 517 (1)      560 ps       arrives from 214        -30 ps
 spine outputs   out    needs by 360            600 ps       needs until 13          -15 ps
 scan shift      both   4,000 + 300 of wire     4.3 ns       not judged              0 ps
 ==============  =====  ======================  ===========  ======================  ===========

@@ -66,3 +66,76 @@ buffer of its own. The worst paths at global route are the banks'
 ``read_offset_held`` and write-return registers, the new pass-term copies in
 ``g_bank[3].u_recursion`` and the units' reset copies, which take
 ``reset_n`` from the spine edge.
+
+Its detailed route stopped at two markers after 20 passes, and the routed
+database read -54.0 ps at SS (TNS -939 ps) and -4.3 ps of hold at FF. The
+worst path ran from ``wr_from_top[61]`` to ``write_return_q[61]`` through
+nine hold buffers in series. Its ECO round stopped in the detailed route
+with DRT-1231 (no access point) on ``u_control/period_s2[6]_reg/SE``, a pin
+of a net that the round had not touched.
+
+Top on early views (run 28)
+---------------------------
+
+A trial of the top at commit b68ffa5, ten threads, in a scratch build on
+views written from the global-route database of run 27: placement -6.9 ps
+on ideal clocks, clock tree +0.8 ps with hold +13.1 ps at FF and the
+quadrants' clock pins at 383 to 385 ps, global route -1.2 ps after repair
+with hold +10.8 ps at FF and no overflow. Its detailed route went from
+22,264 markers to 5,250 in two passes and was ended by the end of the
+session.
+
+Hold margin, setup after hold, and the global route's SDC (run 29)
+-------------------------------------------------------------------
+
+Run 29 is ``make quadrant THREADS=10`` at commits d29a227 to 69cc44b, the
+same RTL and floorplan as run 27. Three causes of run 27's setup loss were
+found in its logs and fixed:
+
+- The tree's stage repaired hold with 15 ps of margin over the 8 ps of hold
+  uncertainty and the -30 ps input budgets, which took 4,409 hold buffers,
+  nearly all on the port registers (``lane_in_q``, ``read_return_q``,
+  ``write_return_q``). Legalizing them moved cells, and setup at SS went
+  from -1.3 ps before the hold repair to -30.5 ps after it, on an AND3x1
+  in ``u_control`` whose 13 loads had moved (191 ps of slew). The quadrant's
+  hold margin is now 8 ps, which covers the 4 to 6 ps by which flat timing
+  reads a block's hold worse than the block alone, and setup is repaired
+  again after the legalization, keeping every hold buffer. The stage then
+  read -2.3 ps at SS and +8.0 ps of hold at FF, with 491 hold buffers.
+- The global route's stage read the SDC before any parasitics, so the port
+  delays counted from a mean clock arrival on bare wires. It now reads the
+  SDC again over the global route's parasitics. (The worst figures did not
+  move with it: -45.2 ps and -40.0 ps of hold before repair.)
+- The hold repair on global-route parasitics stopped twice with GRT-0183
+  (heap underflow during 3D maze routing) in the router's incremental
+  reroute of the same scan net, ``u_replay/_0969_``, after some 40 rounds;
+  a full route after the error aborted with an assertion in the router's
+  maze. The global route's stage no longer repairs hold: the tree's stage
+  does so on estimated wires and the ECO round on extracted ones.
+
+The global route then converged with no overflow and read -5.6 ps at SS
+after setup repair, hold -40.0 ps at FF left to the ECO round. The hold
+misses at global route against the tree's estimate come from the clock:
+on ``g_bank[0].u_recursion/step2_q[10]_reg`` the capturing leaf buffer's
+delay went from 42.7 ps on the estimate to 59.7 ps on the global route's
+wires (a probe on the tree's database in a scratch build).
+
+The routed database read -26.6 ps at SS (TNS -216.6 ps) and -38.1 ps of
+hold at FF. Every one of the worst setup paths ran from ``reset_n`` to the
+units' reset copies: at a budget of 620 ps the reset tree had 195 ps, and
+took 221 ps from the pin to ``g_bank[0].u_recursion/reset_q_reg``. The ECO
+round's sizing left -25.3 ps on them and put in 454 hold buffers.
+
+Reset budget (run 30)
+---------------------
+
+Run 30 is a trial of the top in a scratch build at commit 69cc44b, five
+threads, on views written from run 29's global-route database with
+estimated parasitics. Its clock tree read +0.3 ps at SS and +15.0 ps of
+hold at FF, and its global route -0.1 ps after repair with no overflow.
+A probe on its global-route database timed the main reset from
+``u_reset_main`` to each quadrant's ``reset_n``: it arrives by 297 ps at
+the western quadrants and 517 ps at the eastern ones, counted from the
+quadrant's mean clock arrival. The reset budget moved from 620 ps to
+560 ps, which leaves the top 43 ps and the quadrant 34 ps over run 29's
+figures (commit e8b61d3).
