@@ -204,7 +204,7 @@ endif
 ECO_EDITS ?=
 
 $(LEVELS:%=%/7_eco.odb): export ECO_EDITS := $(ECO_EDITS)
-$(LEVELS:%=%/7_eco.odb): %/7_eco.odb: %/6_final.odb %/6_final.spef flow/eco.tcl $(ECO_EDITS)
+$(LEVELS:%=%/7_eco.odb): %/7_eco.odb: %/6_final.odb %/6_final.spef flow/eco.tcl flow/direct_branches.tcl $(ECO_EDITS)
 	$(call run,$(backend_openroad) flow/eco.tcl,$*/7_eco.log)
 
 $(LEVELS:%=%/7_final.odb): export FINISH_SOURCE := 7_eco

@@ -80,21 +80,40 @@ global_route -start_incremental
 # The functional SDC holds the shift enable low, which leaves the scan
 # paths without hold repair. A second hold round holds it high, as the
 # shift mode does, so that the chains' hold misses at FF are repaired too.
-# The round keeps the extracted parasitics. A new net has none and counts
-# as a bare wire, so new buffers and clones look faster than they route, and
-# setup is repaired by sizing alone, which keeps every net's wires. Hold
-# buffers only add delay, so their bare wires leave them on the safe side.
+# The round keeps the extracted parasitics of every net it leaves alone.
+# Nets that it makes or changes get wires estimated from the placement:
+# the estimate is made for all nets first and the extraction read over it.
+# Loads of input ports on failing paths first get direct branches from the
+# port's buffer (flow/direct_branches.tcl). Setup is then repaired by sizing,
+# which keeps every net's wires, and then with buffers and clones for what is
+# left: in run 31 the main reset's tree from reset_n to the lane port's valid
+# flags wandered 245 um between its buffers for a straight distance of
+# 176 um, and sizing alone left -19.5 ps.
 if {$::env(ECO_EDITS) ne ""} {
     source $::env(ECO_EDITS)
 } else {
+    # Paths within 30 ps of failing count: the reset's other loads read
+    # +13 ps on the estimate and -11 ps once extracted (run 35)
+    source flow/direct_branches.tcl
+    puts "Direct branch buffers: [direct_branches $block 30]"
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner $out_dir/6_final.spef
+    }
     # Slew and capacitance first, with the margin that the extracted
     # wires showed was needed (a few pins over the 320 ps limit at SS)
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal -verbose
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100 \
+        -skip_buffer_removal -verbose
+    # Hold buffers keep the setup repair's margin: without it, two on a
+    # spine input left -0.3 ps of setup once extracted (run 36)
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
+        -setup_margin $::env(SETUP_MARGIN) -verbose
     set_case_analysis 1 [get_ports -quiet {scan_en scan_mode}]
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) \
+        -setup_margin $::env(SETUP_MARGIN) -verbose
     set_case_analysis 0 [get_ports -quiet {scan_en scan_mode}]
 }
 
@@ -159,9 +178,13 @@ global_route -end_incremental -allow_congestion -congestion_iterations 5 -verbos
 # run 27). That net's wires are destroyed and the route runs again, for at
 # most three such rounds.
 proc pin_net {block name} {
-    set name  [string map {\\ ""} $name]
     set slash [string last / $name]
-    set inst  [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    set inst_name [string range $name 0 [expr {$slash - 1}]]
+    # The router prints the database's name, whose brackets are escaped
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} $inst_name]]
+    }
     if {$inst eq "NULL"} {
         return "NULL"
     }

@@ -139,3 +139,66 @@ the western quadrants and 517 ps at the eastern ones, counted from the
 quadrant's mean clock arrival. The reset budget moved from 620 ps to
 560 ps, which leaves the top 43 ps and the quadrant 34 ps over run 29's
 figures (commit e8b61d3).
+
+Quadrant at the reset budget of 560 ps (run 31)
+-----------------------------------------------
+
+Run 31 is ``make quadrant THREADS=10`` at commit 174eb66 in a second
+worktree of the same commit, whose build folder later became the main
+build's. Placement read +11.5 ps on ideal clocks (57%), the clock tree
++0.3 ps at SS and +8.1 ps of hold at FF, the global route -16.9 ps after
+repair with no overflow, and the detailed route ended with no marker. The
+routed database read -15.1 ps at SS and the ECO round's final database
+-19.5 ps (TNS -151.0 ps) on 13 endpoints, hold +6.4 ps at FF. Nine of the
+13 ran from ``reset_n``: to the lane port's valid flags, which take the
+reset straight from the port so that ``lane_rd_valid`` falls at the first
+edge of a main reset, and to the units' reset copies. The reset's tree,
+built by the placement's and the global route's repairs for all of its
+loads at once, went from the pin at (98, 0) um through buffers at (79, 66),
+(114, 68) and (87, 120) to the lane port at (43, 121): 245 um of route for
+176 um in a straight line.
+
+Useful skew was weighed on that database and set aside: the valid flags'
+window is -19.5 ps of setup at SS against +16.8 ps of hold at FF, and a
+clock buffer moves hold by about half what it gives setup.
+
+Top on the quadrant of run 31 (run 32)
+--------------------------------------
+
+Run 32 is ``make top THREADS=10`` at commit 174eb66 on the views of run 31:
+clock tree -0.4 ps at SS and +15.0 ps of hold at FF, global route -9.0 ps
+after repair with no overflow, and a detailed route with no marker. The
+routed database read -17.5 ps at SS (TNS -23.9 ps) and -1.8 ps of hold at
+FF. Its ECO round stopped with DRT-1231 on
+``u_softbit_west/data_out\[102\]_reg/SE``, and the round's retry did not
+find that pin's net: the router prints the database's escaped name, and
+the lookup had taken the backslashes out. The lookup now tries the name as
+printed first.
+
+ECO rounds on run 31 (runs 33 to 37)
+------------------------------------
+
+Each of these redoes only the ECO round of run 31 from its routed database,
+in a scratch build, at five threads (runs 33 and 34) or ten (runs 35 to 37).
+
+- Run 33 estimated the wires of new and changed nets from the placement,
+  the extraction read over the estimate for every other net, and let the
+  setup repair buffer as well as size. The repair's own figure stayed at
+  -9.8 ps, and the run was stopped in its detailed route.
+- Run 34 added direct branches (flow/direct_branches.tcl): each load that a
+  failing path from an input port reaches first past the port's buffers is
+  taken off the port's tree and driven by a chain of BUFx12f of its own
+  along the straight route. With one chain for all twelve loads of the
+  reset, its last net spread over the quadrant (42 fF, 370 ps of slew, a
+  123 ps wire), and the final database read -99.8 ps.
+- Run 35 gave each cluster of loads within 30 um a chain of its own, one
+  buffer for every 60 um. The reset's loads that had failed were mended,
+  and the final database read -11.0 ps on four write-enable registers of
+  the banks that the reset also reaches, which had read +13 ps on the
+  estimate and had not been branched. The same round, run again at ten
+  threads when the main build's make took the new ECO script, gave the
+  same figures.
+- Run 36 branched every path within 30 ps of failing, ten chains in all:
+  -0.3 ps (TNS -0.5 ps) on ``step_entry`` to ``u_control/entry_shift_s0``,
+  through two hold buffers that the round itself had put in on the input.
+- Run 37 has the hold repair keep the setup repair's 5 ps margin.
