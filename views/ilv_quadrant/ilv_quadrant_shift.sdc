@@ -31,7 +31,7 @@ set_timing_derate -late  1.05 -net_delay
 # The register file views are typical only, so they carry twice the derate.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_*]
-set outside [list -clock clk -reference_pin [get_pins {u_replay/address_tail[0][601]_reg/CLK}]]
+set outside [list -clock clk -reference_pin [get_pins {rd_to_top[52]_reg/CLK}]]
 
 # --------------------------------------------------------------------------
 # Ports
