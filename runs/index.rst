@@ -46,7 +46,32 @@ No.  Commit       Level, stage     WNS ps   TNS ps    Hold ps   Overfl.  DRC    
 28   b68ffa5      top, GRT trial   -1.2     n/a       +10.8     0        not run   n/a    n/a        closure_pass.rst
 29   69cc44b      quadrant, CTS    -2.3     -12.9     +8.0      n/a      n/a       60.0%  10,294     closure_pass.rst
 29   69cc44b      quadrant, GRT    -5.6     -25.6     -40.0     0        not run   60.0%  n/a        closure_pass.rst
+29   e8b61d3      quadrant, final  -0.7     -0.7      +6.1      0        0         61.0%  10,343     closure_pass.rst
+30   69cc44b      top, GRT trial   -0.1     -0.2      -2.5      0        not run   79.0%  n/a        closure_pass.rst
+31   174eb66      quadrant, place  +11.5    0.0       -22.9     n/a      n/a       57.0%  9,695      closure_pass.rst
+31   174eb66      quadrant, CTS    +0.3     0.0       +8.1      n/a      n/a       60.0%  10,289     closure_pass.rst
+31   174eb66      quadrant, GRT    -16.9    -71.6     -37.0     0        not run   60.0%  10,303     closure_pass.rst
+31   174eb66      quadrant, final  -19.5    -151.0    +6.4      0        0         60.0%  n/a        closure_pass.rst
+32   174eb66      top, GRT         -9.0     -9.0      -4.2      0        not run   79.0%  75,755     closure_pass.rst
+32   174eb66      top, route       -17.5    -23.9     -1.8      0        0         79.0%  n/a        closure_pass.rst
+34   74a530c (1)  quadrant, final  -99.8    n/a       n/a       0        0         n/a    n/a        closure_pass.rst
+35   74a530c (1)  quadrant, final  -11.0    -41.6     +6.2      0        0         n/a    n/a        closure_pass.rst
+36   74a530c (1)  quadrant, final  -0.3     -0.5      +6.3      0        0         n/a    n/a        closure_pass.rst
+37   74a530c      quadrant, final  +0.4     0.0       +6.2      0        0         n/a    n/a        closure_pass.rst
 ===  ===========  ===============  =======  ========  ========  =======  ========  =====  =========  =====================
+
+Runs 26 to 37 are those of runs/records/closure_pass.rst, with the thread
+count that each was run at: run 26 at eight threads, run 27 at eight and
+twelve, run 28 at ten, runs 29, 31 and 32 at ten, run 30 at five, runs 33
+and 34 at five, and runs 35 to 37 at ten. Run 29's final row is its ECO
+round's database finished again by hand with the SDC of commit e8b61d3 (a
+reset budget of 560 ps in place of 620), which a sign-off run of the layout
+and timing groups then read at -0.76 ps on one endpoint; it is a probe, not
+a build of that commit. (1) Runs 34 to 36 ran earlier states of the ECO
+script of commit 74a530c, described in the record; run 37 is that commit's.
+Runs 33 to 37 redo only the ECO round of run 31, whose earlier stages they
+share. A stage's area is the design area that OpenROAD reports, n/a where
+the row's report gives none.
 
 Run 17 is the first full sign-off run of the quadrant (its figures are the
 sign-off command's: the worst setup and hold over both modes and all

@@ -1,18 +1,18 @@
 name,figure,value
-ilv_quadrant,bench_halfiter_cycles,236
-ilv_quadrant,bench_recursion_units,32
-ilv_quadrant,cell_area_um2,6180.75
-ilv_quadrant,core_area_um2,20316.6
-ilv_quadrant,die_area_um2,20938.7
+ilv_quadrant,bench_halfiter_cycles,428
+ilv_quadrant,bench_recursion_units,16
+ilv_quadrant,cell_area_um2,5375.65
+ilv_quadrant,core_area_um2,17063.6
+ilv_quadrant,die_area_um2,17634
 ilv_quadrant,excepted_endpoints,0
 ilv_quadrant,exceptions,2
-ilv_quadrant,hold_slack_ns,0.010273
+ilv_quadrant,hold_slack_ns,0.006212
 ilv_quadrant,period_ns,0.888
-ilv_quadrant,power_mw,185.447
-ilv_quadrant,setup_slack_ns,-0.012101
-ilv_quadrant,synth_cells,39347
-ilv_quadrant,timed_endpoints,28080
-ilv_quadrant,wire_length_um,365518
+ilv_quadrant,power_mw,182.045
+ilv_quadrant,setup_slack_ns,0.000489
+ilv_quadrant,synth_cells,32590
+ilv_quadrant,timed_endpoints,27600
+ilv_quadrant,wire_length_um,339682
 jerboa_ilv,bench_halfiter_cycles,236
 jerboa_ilv,bench_recursion_units,32
 jerboa_ilv,cell_area_um2,4516.34

@@ -120,16 +120,17 @@ reason = "command bits 63 to 53 are ignored, and no register or table entry hold
 # ----------------------------------------------------------------------------
 
 # Each quadrant draws its own run's power at the requirements' SRAM figures
-# (2.5 mW a 128x64, 1.0 mW a 32x46): its cells' 24.8 mW and 43.0 mW of SRAMs.
-# The quadrant's own run adds its macro figures to the kit views' clock-pin
-# energy, about 6 mW a 128x64 at 1.125 GHz, and so reads 185 mW; taken as
-# is, that would draw 117 mW a quadrant that the requirements do not count.
+# (2.5 mW a 128x64, 1.0 mW a 32x46): its cells' 21.3 mW and 43.0 mW of SRAMs
+# (the quadrant's sign-off run of run 37: 182.0 mW in all, of which 160.7 mW
+# in its macros). The quadrant's own run adds its macro figures to the kit
+# views' clock-pin energy, about 6 mW a 128x64 at 1.125 GHz; taken as is,
+# that would draw 118 mW a quadrant that the requirements do not count.
 # scripts/drop_sum.tcl holds this figure to the quadrant's run. The bump feed
 # points come from the top's M9 grid by scripts/bump_sources.tcl.
 [power]
 workload = "test=workload"
 mode     = "func"
-macro_mw.ilv_quadrant = 67.8
+macro_mw.ilv_quadrant = 64.3
 
 # ----------------------------------------------------------------------------
 # Scan, added after synthesis
