@@ -98,11 +98,12 @@ placement with its instance path (for example ``u_quad_nw``).
 2. Outline, abutment and layers
 ===============================
 
-The die is 326.916 x 337.770 um. Two quadrants (155.412 x 134.730 um) stand
-above a horizontal spine of 60.21 um and two, mirrored in y, below it. The
+The die is 303.372 x 316.170 um. Two quadrants (142.290 x 123.930 um), 6.75
+um apart, stand above a horizontal spine of 60.21 um and two, mirrored in y,
+below it. The
 block's edge is the die edge of its LEF, and every cell row starts one row and
 four sites inside it, so a neighbour may abut the block on any edge. The strips
-between the die edge and the quadrants (6.0 um west, 6.06 um east, 4.05 um
+between the die edge and the quadrants (6.0 um west, 6.042 um east, 4.05 um
 north and south) hold the port buffers and belong to the block.
 
 The decoder cores abut the north and south edges, where the lane pins stand
@@ -439,23 +440,23 @@ The block has 40 scan chains from ``scan_in[k]`` to ``scan_out[k]``, shifted
 with ``scan_en`` and ``scan_mode`` high at 10 ns. ``scan_mode`` bypasses both
 reset synchronizers, so the tester drives the resets directly, and must hold
 them inactive while the chains shift. The chains are listed below, from the
-stitching of the placed databases (runs 17 and 25).
+stitching of the placed databases (runs 31 and 39).
 
 ==========  ===================  ===========  ==========  ===============
 Chains      Where                Clock        Flops each  Shift at 10 ns
 ==========  ===================  ===========  ==========  ===============
-0 to 7      ``u_quad_nw``        ``clk``      694 or 695  6.95 us a load
-8 to 15     ``u_quad_ne``        ``clk``      694 or 695  6.95 us a load
-16 to 23    ``u_quad_sw``        ``clk``      694 or 695  6.95 us a load
-24 to 31    ``u_quad_se``        ``clk``      694 or 695  6.95 us a load
-32 to 38    top                  ``clk``      681         6.81 us a load
+0 to 7      ``u_quad_nw``        ``clk``      681 or 682  6.82 us a load
+8 to 15     ``u_quad_ne``        ``clk``      681 or 682  6.82 us a load
+16 to 23    ``u_quad_sw``        ``clk``      681 or 682  6.82 us a load
+24 to 31    ``u_quad_se``        ``clk``      681 or 682  6.82 us a load
+32 to 38    top                  ``clk``      682 or 683  6.83 us a load
 39          top, register port   ``reg_clk``  80          0.80 us a load
 ==========  ===================  ===========  ==========  ===============
 
-Chain 0 of each quadrant has 694 flops and the others 695. At the top,
-chains 0 to 31 also pass one flop after ``scan_in[k]`` and one before
-``scan_out[k]``, beside the ports, which invert nothing. The longest chain
-sets a load of 697 shift cycles. ``make check-scan`` shifts every chain alone in
+Chain 0 of each quadrant has 679 flops inside the quadrant and the others
+680. At the top, chains 0 to 31 also pass one flop after ``scan_in[k]`` and
+one before ``scan_out[k]``, beside the ports, which invert nothing; the
+table counts them. The longest chain sets a load of 683 shift cycles. ``make check-scan`` shifts every chain alone in
 the quadrant and all 40 through the top.
 
 9. Four clusters on the chip

@@ -366,22 +366,28 @@ origin on the row height (0.27 um).
 
 The outline follows from the rules listed below, where W and H are the
 quadrant's width and height. The values are those of the quadrant floorplan of
-section 8.5, 155.412 x 134.730 um.
+section 8.5, 142.290 x 123.930 um, as the top's floorplan script writes them
+(build/jerboa_ilv/2_floorplan_outline.txt).
 
 ========================================  ==========================================  ==========
 Item                                      Rule                                        Value (um)
 ========================================  ==========================================  ==========
 west and east strips                      6 um, rounded up to the M5 pitch            6.000
 north and south strips                    4 um, rounded up to a whole row             4.050
-channel between the quadrants of a row    4 um, rounded up to the M5 pitch            4.032
+channel between the quadrants of a row    6 um at least, and a whole number of 2.16   6.750
+                                          um strap pitches from quadrant to quadrant
 spine                                     LDPC table (42.0 um) and 9 um above and     60.210
                                           below it, in whole rows
-die width                                 2 W + 2 strips + channel, in whole sites    326.916
-die height                                2 H + 2 strips + spine, in whole rows       337.770
+die width                                 2 W + 2 strips + channel, in whole sites    303.372
+die height                                2 H + 2 strips + spine, in whole rows       316.170
 ========================================  ==========================================  ==========
 
-The die is thus 326.9 x 337.8 um, with an aspect ratio of 1.03. The east strip
-takes the rounding of the die width (6.060 um). Cell rows start one row and
+The die is thus 303.4 x 316.2 um (95,917 um2, against the goal of 100,000),
+with an aspect ratio of 0.96. The east strip takes the rounding of the die
+width (6.042 um). The channel of 6 um lets a pair of the top's M8 straps pass
+between the quadrants' own M8 grids (PDN-0179 at 4.4 um), and the whole
+number of strap pitches keeps the top's M5 straps in phase with both
+quadrants of a row. Cell rows start one row and
 four sites inside the die edge, so that the outer rails keep their vias inside
 the die.
 
@@ -479,8 +485,9 @@ M9       3.0         8.0 for each net   whole die, VDD and VSS alternate every 4
 
 Power enters at the chip's bumps over the cluster (section 12.1). VDD bumps
 stand at (20 + 40i, 20 + 40j) um and VSS bumps at (40 + 40i, 40 + 40j) um from
-the die's lower left corner, which gives 64 VDD and 64 VSS bumps on the die of
-326.9 x 337.8 um of section 8.1.
+the die's lower left corner, which gives 64 VDD and 49 VSS bumps on the die of
+303.4 x 316.2 um of section 8.1 (signoff/jerboa_ilv_bumps.toml, from
+scripts/bump_sources.tcl).
 The M9 pitch puts every bump on the centre of a strap of its own net. Each
 bump is taken as a pad of 20 um that lands on the three M9 straps of its net
 beneath it, and it is fed where those straps cross the pad, at 4 um steps. The
@@ -727,7 +734,7 @@ current per rail at 0.7 V    84 mA     19 mA       354 mA
 ===========================  ========  ==========  ========
 
 The quadrants draw about 95% of the current. A 40 um pitch gives 64 VDD and
-64 VSS bumps over the die of 326.9 x 337.8 um, or about 6 mA a bump. The 84 mA
+49 VSS bumps over the die of 303.4 x 316.2 um, or about 6 to 7 mA a bump. The 84 mA
 of a quadrant enter through its M5 pins within a budget of 7.0 mV.
 
 13. Verification

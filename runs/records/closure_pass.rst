@@ -201,4 +201,29 @@ in a scratch build, at five threads (runs 33 and 34) or ten (runs 35 to 37).
 - Run 36 branched every path within 30 ps of failing, ten chains in all:
   -0.3 ps (TNS -0.5 ps) on ``step_entry`` to ``u_control/entry_shift_s0``,
   through two hold buffers that the round itself had put in on the input.
-- Run 37 has the hold repair keep the setup repair's 5 ps margin.
+- Run 37 has the hold repair keep the setup repair's 5 ps margin. Its
+  final database read +0.4 ps at SS and +6.2 ps of hold at FF in func,
+  +7.4 ps of hold in shift, with no slew or capacitance miss.
+
+Quadrant sign-off (run 37)
+--------------------------
+
+The first whole sign-off run on run 37's database failed only ``faults``:
+the patch of the word-select fault no longer applied, since the RTL change
+had taken one level of indent off the bank's write mask. The patch and the
+two bad-input patches of the register file's resets were brought to the
+changed RTL (commit 1b011c4), and the second whole run gave SIGNOFF PASS
+(runs/ilv_quadrant_signoff.txt): setup +0.49 ps at SS, hold +6.2 ps at FF,
+clock skew 55.9 ps, port registers within 36.9 ps of the mean arrival,
+drop 0.56% (3.94 mV) at 182.0 mW, no DRC marker, 30 checks passed and
+four not applicable. Its figures are recorded in runs/signoff.csv.
+
+Top on the quadrant of run 37 (runs 38 and 39)
+----------------------------------------------
+
+Run 38 was ``make top THREADS=10`` on the views of run 35's quadrant, which
+the main build's make had rebuilt when it took the new ECO script; it was
+stopped in its detailed route once run 37 passed. Run 39 is ``make top
+THREADS=14`` at commit 74a530c on the views of run 37: clock tree +0.1 ps at
+SS and +15.0 ps of hold at FF, global route -24.7 ps after repair with no
+overflow, on ``u_switch/routed_flag_reg``.
