@@ -14,9 +14,14 @@ specified in the Jerboa-ILV interface specification. The floorplan, clocks and
 power grid are specified in the Jerboa-ILV specification.
 
 The figures below come from the runs named beside them in the Jerboa-ILV run
-table: run 17 for the quadrant, run 25 for the top (its routed database
-``6_final``, before the ECO round) and the project's own checks on both
-(runs/own_checks.txt). A figure that names a run is that run's and changes
+table. The second full pass gives run 37 for the quadrant (signed off) and
+run 39 for the top, judged by the sign-off command on its routed database
+``6_final`` while its ECO round ran. The outline, pins, scan chains, power
+and open items follow those runs. The hand-off views under ``views/`` are
+those of run 37 for the quadrant and the pin files those of run 39; the
+top's views and the budget set, and the tables of sections 1, 4 and 5.2
+that name runs 17 and 25, are still those of the first full pass, and are
+built again from the top's final database. A figure that names a run is that run's and changes
 when the level is built again.
 
 1. Hand-off views
@@ -139,8 +144,8 @@ scripts/pin_orders.tcl, with the position of each pin's centre, its layer, its
 width along the edge, its depth into the die and its order along the edge
 (from the west end on the north and south edges, from the south end on the
 west and east edges). Each row also names the clock and the budget of the
-chip's side (section 5.1). The tables below summarize the files of the run-25
-database. ``make check-pins`` holds the files to the edges of the
+chip's side (section 5.1). The tables below summarize the files of run 39's routed
+database (``make pin-orders TOP_STAGE=6_final``; its ECO round moves no pin). ``make check-pins`` holds the files to the edges of the
 requirements and to the database.
 
 3.1 Decoder cores
@@ -158,38 +163,38 @@ lanes lie as listed below (views/pins/lanes.csv gives every pin).
 ====  =====  ====  ==================  ==========  =====  ==========
 Lane  Edge   Pins  x (um)              Order       Layer  Width (um)
 ====  =====  ====  ==================  ==========  =====  ==========
-0     north  34    7.356 to 24.108     1 to 34     M5     0.024
-1     north  34    24.636 to 41.388    35 to 68    M5     0.024
-2     north  34    41.916 to 58.668    69 to 102   M5     0.024
-3     north  34    59.196 to 75.948    103 to 136  M5     0.024
-4     north  34    76.476 to 93.228    137 to 170  M5     0.024
-5     north  34    93.756 to 110.508   171 to 204  M5     0.024
-6     north  34    111.036 to 127.788  205 to 238  M5     0.024
-7     north  34    128.316 to 145.068  239 to 272  M5     0.024
-8     north  34    166.812 to 183.564  273 to 306  M5     0.024
-9     north  34    184.092 to 200.844  307 to 340  M5     0.024
-10    north  34    201.372 to 218.124  341 to 374  M5     0.024
-11    north  34    218.652 to 235.404  375 to 408  M5     0.024
-12    north  34    235.932 to 252.684  409 to 442  M5     0.024
-13    north  34    253.212 to 269.964  443 to 476  M5     0.024
-14    north  34    270.492 to 287.244  477 to 510  M5     0.024
-15    north  34    287.772 to 304.524  511 to 544  M5     0.024
-16    south  34    7.356 to 24.108     1 to 34     M5     0.024
-17    south  34    24.636 to 41.388    35 to 68    M5     0.024
-18    south  34    41.916 to 58.668    69 to 102   M5     0.024
-19    south  34    59.196 to 75.948    103 to 136  M5     0.024
-20    south  34    76.476 to 93.228    137 to 170  M5     0.024
-21    south  34    93.756 to 110.508   171 to 204  M5     0.024
-22    south  34    111.036 to 127.788  205 to 238  M5     0.024
-23    south  34    128.316 to 145.068  239 to 272  M5     0.024
-24    south  34    166.812 to 183.564  273 to 306  M5     0.024
-25    south  34    184.092 to 200.844  307 to 340  M5     0.024
-26    south  34    201.372 to 218.124  341 to 374  M5     0.024
-27    south  34    218.652 to 235.404  375 to 408  M5     0.024
-28    south  34    235.932 to 252.684  409 to 442  M5     0.024
-29    south  34    253.212 to 269.964  443 to 476  M5     0.024
-30    south  34    270.492 to 287.244  477 to 510  M5     0.024
-31    south  34    287.772 to 304.524  511 to 544  M5     0.024
+0     north  34    7.308 to 22.668     1 to 34     M5     0.024
+1     north  34    23.148 to 38.796    35 to 68    M5     0.024
+2     north  34    38.940 to 54.300    69 to 102   M5     0.024
+3     north  34    54.780 to 70.140    103 to 136  M5     0.024
+4     north  34    70.620 to 86.316    137 to 170  M5     0.024
+5     north  34    86.412 to 101.772   171 to 204  M5     0.024
+6     north  34    102.252 to 117.612  205 to 238  M5     0.024
+7     north  34    118.044 to 133.836  239 to 272  M5     0.024
+8     north  34    156.348 to 171.708  273 to 306  M5     0.024
+9     north  34    172.188 to 187.836  307 to 340  M5     0.024
+10    north  34    187.980 to 203.340  341 to 374  M5     0.024
+11    north  34    203.820 to 219.180  375 to 408  M5     0.024
+12    north  34    219.660 to 235.356  409 to 442  M5     0.024
+13    north  34    235.452 to 250.812  443 to 476  M5     0.024
+14    north  34    251.292 to 266.652  477 to 510  M5     0.024
+15    north  34    267.084 to 282.876  511 to 544  M5     0.024
+16    south  34    7.308 to 22.668     1 to 34     M5     0.024
+17    south  34    23.148 to 38.796    35 to 68    M5     0.024
+18    south  34    38.940 to 54.300    69 to 102   M5     0.024
+19    south  34    54.780 to 70.140    103 to 136  M5     0.024
+20    south  34    70.620 to 86.316    137 to 170  M5     0.024
+21    south  34    86.412 to 101.772   171 to 204  M5     0.024
+22    south  34    102.252 to 117.612  205 to 238  M5     0.024
+23    south  34    118.044 to 133.836  239 to 272  M5     0.024
+24    south  34    156.348 to 171.708  273 to 306  M5     0.024
+25    south  34    172.188 to 187.836  307 to 340  M5     0.024
+26    south  34    187.980 to 203.340  341 to 374  M5     0.024
+27    south  34    203.820 to 219.180  375 to 408  M5     0.024
+28    south  34    219.660 to 235.356  409 to 442  M5     0.024
+29    south  34    235.452 to 250.812  443 to 476  M5     0.024
+30    south  34    251.292 to 266.652  477 to 510  M5     0.024
+31    south  34    267.084 to 282.876  511 to 544  M5     0.024
 ====  =====  ====  ==================  ==========  =====  ==========
 
 3.2 HARQ buffer
@@ -206,10 +211,10 @@ lies as listed below (views/pins/harq.csv gives every pin).
 =================  ====  ====  ==================  ==========  =====  =====  =====================
 Bus                Edge  Pins  Position (um)       Order       Layer  Clock  Budget max / min (ps)
 =================  ====  ====  ==================  ==========  =====  =====  =====================
-softbit_out_data   east  512   106.000 to 231.888  1 to 513    M6     clk    400 / 0
-softbit_out_valid  east  1     199.120 to 199.120  257 to 257  M6     clk    400 / 0
-softbit_in_data    west  512   106.000 to 231.888  1 to 513    M6     clk    400 / 0
-softbit_in_valid   west  1     199.120 to 199.120  257 to 257  M6     clk    400 / 0
+softbit_out_data   east  512   95.184 to 221.072   1 to 513    M6     clk    400 / 0
+softbit_out_valid  east  1     188.304 to 188.304  257 to 257  M6     clk    400 / 0
+softbit_in_data    west  512   95.184 to 221.072   1 to 513    M6     clk    400 / 0
+softbit_in_valid   west  1     188.304 to 188.304  257 to 257  M6     clk    400 / 0
 =================  ====  ====  ==================  ==========  =====  =====  =====================
 
 3.3 Command, register, clock, reset and scan ports
@@ -223,26 +228,26 @@ pin). A scan port is timed against the clock of its chain (section 8).
 =========  ====  ====  ==================  ==========  =====  =======  =====================
 Bus        Edge  Pins  Position (um)       Order       Layer  Clock    Budget max / min (ps)
 =========  ====  ====  ==================  ==========  =====  =======  =====================
-clk        west  1     168.876 to 168.876  84 to 84    M4     -        - / -
-cmd_data   west  64    169.164 to 178.236  85 to 148   M4     clk      400 / 0
-cmd_done   west  1     178.380 to 178.380  149 to 149  M4     clk      400 / 0
-cmd_error  west  1     178.524 to 178.524  150 to 150  M4     clk      400 / 0
-cmd_ready  west  1     178.668 to 178.668  151 to 151  M4     clk      400 / 0
-cmd_valid  west  1     178.812 to 178.812  152 to 152  M4     clk      400 / 0
-reg_ack    west  1     168.156 to 168.156  80 to 80    M4     reg_clk  2000 / 0
-reg_addr   west  12    166.428 to 168.012  68 to 79    M4     reg_clk  2000 / 0
-reg_clk    west  1     168.444 to 168.444  82 to 82    M4     -        - / -
-reg_error  west  1     166.284 to 166.284  67 to 67    M4     reg_clk  2000 / 0
-reg_rdata  west  32    161.676 to 166.140  35 to 66    M4     reg_clk  2000 / 0
-reg_req    west  1     161.532 to 161.532  34 to 34    M4     reg_clk  2000 / 0
-reg_rst_n  west  1     168.300 to 168.300  81 to 81    M4     reg_clk  2000 / 0
-reg_wdata  west  32    156.924 to 161.388  2 to 33     M4     reg_clk  2000 / 0
-reg_write  west  1     156.780 to 156.780  1 to 1      M4     reg_clk  2000 / 0
-rst_n      west  1     168.732 to 168.732  83 to 83    M4     clk      355 / 0
-scan_en    west  1     178.956 to 178.956  153 to 153  M4     clk      355 / 0
-scan_in    west  40    179.100 to 184.716  154 to 193  M4     clk      355 / 0
-scan_mode  west  1     184.860 to 184.860  194 to 194  M4     clk      355 / 0
-scan_out   west  40    185.004 to 190.620  195 to 234  M4     clk      355 / 0
+clk        west  1     158.076 to 158.076  84 to 84    M4     -        - / -
+cmd_data   west  64    158.364 to 167.436  85 to 148   M4     clk      400 / 0
+cmd_done   west  1     167.580 to 167.580  149 to 149  M4     clk      400 / 0
+cmd_error  west  1     167.724 to 167.724  150 to 150  M4     clk      400 / 0
+cmd_ready  west  1     167.868 to 167.868  151 to 151  M4     clk      400 / 0
+cmd_valid  west  1     168.012 to 168.012  152 to 152  M4     clk      400 / 0
+reg_ack    west  1     157.356 to 157.356  80 to 80    M4     reg_clk  2000 / 0
+reg_addr   west  12    155.628 to 157.212  68 to 79    M4     reg_clk  2000 / 0
+reg_clk    west  1     157.644 to 157.644  82 to 82    M4     -        - / -
+reg_error  west  1     155.484 to 155.484  67 to 67    M4     reg_clk  2000 / 0
+reg_rdata  west  32    150.876 to 155.340  35 to 66    M4     reg_clk  2000 / 0
+reg_req    west  1     150.732 to 150.732  34 to 34    M4     reg_clk  2000 / 0
+reg_rst_n  west  1     157.500 to 157.500  81 to 81    M4     reg_clk  2000 / 0
+reg_wdata  west  32    146.124 to 150.588  2 to 33     M4     reg_clk  2000 / 0
+reg_write  west  1     145.980 to 145.980  1 to 1      M4     reg_clk  2000 / 0
+rst_n      west  1     157.932 to 157.932  83 to 83    M4     reg_clk  355 / 0
+scan_en    west  1     168.156 to 168.156  153 to 153  M4     clk      355 / 0
+scan_in    west  40    168.300 to 173.916  154 to 193  M4     clk      355 / 0
+scan_mode  west  1     174.060 to 174.060  194 to 194  M4     clk      355 / 0
+scan_out   west  40    174.204 to 179.820  195 to 234  M4     clk      355 / 0
 =========  ====  ====  ==================  ==========  =====  =======  =====================
 
 4. Clocks
