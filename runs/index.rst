@@ -58,12 +58,19 @@ No.  Commit       Level, stage     WNS ps   TNS ps    Hold ps   Overfl.  DRC    
 35   74a530c (1)  quadrant, final  -11.0    -41.6     +6.2      0        0         n/a    n/a        closure_pass.rst
 36   74a530c (1)  quadrant, final  -0.3     -0.5      +6.3      0        0         n/a    n/a        closure_pass.rst
 37   74a530c      quadrant, final  +0.4     0.0       +6.2      0        0         n/a    n/a        closure_pass.rst
+37   1b011c4      quadrant, sign-off +0.5   0.0       +6.2      0        0         60.6%  n/a        closure_pass.rst
+39   74a530c      top, CTS         +0.1     0.0       +15.0     n/a      n/a       79.0%  75,767     closure_pass.rst
+39   74a530c      top, GRT         -24.7    -30.4     -4.0      0        not run   79.0%  75,773     closure_pass.rst
+39   74a530c      top, route       -21.5    -34.1     +2.4      0        1         79.0%  n/a        closure_pass.rst
 ===  ===========  ===============  =======  ========  ========  =======  ========  =====  =========  =====================
 
 Runs 26 to 37 are those of runs/records/closure_pass.rst, with the thread
 count that each was run at: run 26 at eight threads, run 27 at eight and
 twelve, run 28 at ten, runs 29, 31 and 32 at ten, run 30 at five, runs 33
-and 34 at five, and runs 35 to 37 at ten. Run 29's final row is its ECO
+and 34 at five, runs 35 to 37 at ten, and run 39 at fourteen. Run 37's
+sign-off row is the sign-off command's (runs/ilv_quadrant_signoff.txt); run
+39's route row is its routed database before the ECO round, which a sign-off
+run read at the same figures (runs/jerboa_ilv_signoff.txt). Run 29's final row is its ECO
 round's database finished again by hand with the SDC of commit e8b61d3 (a
 reset budget of 560 ps in place of 620), which a sign-off run of the layout
 and timing groups then read at -0.76 ps on one endpoint; it is a probe, not

@@ -6,26 +6,28 @@ Jerboa-ILV is the interleaver address and Benes permutation fabric of one decode
 
 ## Targets
 
-The targets of the requirements are listed below against the figures of the
-first full sign-off runs. The quadrant's figures are those of run 17 and the
-top's those of run 25 (runs/index.rst names the commit of each; the
-records are in runs/records/signoff_first_pass.rst). Neither level is signed
-off: the sign-off command's verdicts are in runs/ilv_quadrant_signoff.txt and
+The targets of the requirements are listed below against the figures of
+the second full pass. The quadrant's figures are those of run 37, built by
+`make quadrant` at commit 174eb66 with the ECO round of commit 74a530c, and
+judged by a whole run of the sign-off command; the top's are those of run
+39 on the views of run 37 (runs/index.rst names the commit and thread count
+of each; the records are in runs/records/closure_pass.rst). The sign-off
+command's verdicts are in runs/ilv_quadrant_signoff.txt and
 runs/jerboa_ilv_signoff.txt, and every miss stands in signoff/pending.
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| main clock `clk` at SS, 0.63 V, 100 C | 888 ps, 27 ps setup and 8 ps hold uncertainty | quadrant setup -12.1 ps, hold +10.3 ps; top setup -32.8 ps, hold +5.3 ps (routed, before its ECO round); flat setup -61.4 ps at SS, hold +5.6 ps at FF | 17, 25 |
-| register port clock `reg_clk` | 250 MHz, asynchronous | crossings bounded by one `clk` period; skew 6.6 ps over its 84 registers; the main-reset flag's crossing from `clk` misses its bound after the tree | 25 |
-| port delays | lanes 355 ps, command and soft-bit bus 400 ps, register port 2.0 ns | in the SDC as specified; quadrant output budget missed by 7.4 ps on 10 ports | 17 |
-| clock skew across both levels | 100 ps | 88.4 ps at SS over 27,005 `clk` registers of both levels, flat with extracted parasitics | 25 |
-| SLVT share | at most 28% of cells | 0% (LVT only) | 17, 25 |
-| static IR drop | 1.0% in the quadrant, 1.5% at the top | quadrant 1.12% (fails); top 1.94% on VDD and 2.22% on VSS (fails), at the switch's line SRAMs | 17, 25 |
-| quadrant utilization | 53% at the start | 48.8% at the floorplan (fails: set lower for routability, specification section 8.5), 54.9% final | 17 |
-| plain channels | at most 12 um | 4.04 to 6.05 um | 25 |
-| bank read to lane, lane to bank write | at most 6 cycles each | 6 and 6, asserted in every bench run | sign-off bench, run 17 |
-| size | about 155,000 cells and 79 SRAM macros (specification, section 10) | 155,353 cells (4 x 32,590 + 24,993) after synthesis with 16 recursion units, 79 macros | runs/cell_counts.txt, commit 6b52b80 |
-| half-iteration at K = 6,144, L = 32 | 384 cycles plus a fill of at most 64 | fill 44 (428 cycles start to start, 16 recursion units) | sign-off bench at commit 6b52b80 |
+| main clock `clk` at SS, 0.63 V, 100 C | 888 ps, 27 ps setup and 8 ps hold uncertainty | quadrant setup +0.49 ps, hold +6.2 ps (sign-off run, both modes, all corners); top setup -21.5 ps at SS on two endpoints of the switch, hold +2.4 ps at FF, on its routed database before the ECO round (the ECO round read +5.1 ps after its repair; its final database was not judged) | 37, 39 |
+| register port clock `reg_clk` | 250 MHz, asynchronous | the top's crossings pass (10 of 10) | 39 |
+| port delays | lanes 355 ps, command and soft-bit bus 400 ps, register port 2.0 ns | in the SDC as specified; the quadrant's port budgets (plan, section 7) pass its sign-off run | 37 |
+| clock skew across both levels | 100 ps | quadrant 55.9 ps, port registers within 36.9 ps of the mean arrival; across both levels not measured this pass (the flat check needs the top's final database) | 37, 39 |
+| SLVT share | at most 28% of cells | 0% (LVT only) | runs/cell_counts.txt |
+| static IR drop | 1.0% in the quadrant, 1.5% at the top | quadrant 0.56% (3.94 mV); top VDD within 1.5%, VSS 1.70% (fails), at the switch's line SRAMs; both levels 2.27% on VSS against 2.5% | 37, 39 |
+| quadrant utilization | 53% at the start | 53% at the floorplan (die 142.29 x 123.93 um, 17,634 um2 against the goal of 18,600), 60.6% final | 31, 37 |
+| plain channels | at most 12 um | 6.75 um between the quadrants of a row, 6.0 to 6.04 um strips | 39 |
+| bank read to lane, lane to bank write | at most 6 cycles each | 6 and 6, asserted in every bench run | sign-off bench, run 37 |
+| size | about 155,000 cells and 79 SRAM macros (specification, section 10) | 155,353 cells (4 x 32,590 + 24,993) after synthesis with 16 recursion units, 79 macros | runs/cell_counts.txt |
+| half-iteration at K = 6,144, L = 32 | 384 cycles plus a fill of at most 64 | fill 44 (428 cycles start to start, 16 recursion units) | sign-off bench, run 37 |
 
 ## Build and test
 
@@ -48,44 +50,55 @@ The project needs Yosys, OpenROAD with the ASAP7 platform of its flow scripts, V
 
 ## Status
 
-Jerboa-ILV is not signed off. The RTL is frozen at commit 65b92ef
-(specification, section 14). Both levels are built by `make` from the
-frozen RTL to routed databases and GDS, and each has had one full run of the
-sign-off command (runs 17 and 25); their misses stand in
-signoff/pending. The project's own checks of scan, reset, flat timing, skew
-and the floorplan targets ran on the quadrant's final database and the top's
-routed one (runs/own_checks.txt), and each was seen to fail on a bad input
-(runs/own_checks_bad.txt). The testbench's reset and register-handshake
-checks were seen to fail on five deliberate RTL bugs from tests/cases,
-applied to scratch copies of the RTL (runs/bench_bad_inputs.txt).
+`ilv_quadrant` is signed off: run 37 passed a whole run of the sign-off
+command (SIGNOFF PASS, runs/ilv_quadrant_signoff.txt) at commit 1b011c4,
+with setup +0.49 ps at SS and hold +6.2 ps at FF. It was built by `make
+quadrant` at ten threads: the stages through detailed routing are those of
+run 31 (commit 174eb66), and the ECO round is that of commit 74a530c, which
+gives the main reset's worst loads branches of their own from the port's
+buffer (runs/records/closure_pass.rst). The RTL is that of commit 6b52b80,
+changed after freeze (commits c5b33e6 and 6b52b80) for the review of the
+first full pass.
 
-The quadrant misses setup by 12.1 ps at SS, its output budget by 7.4 ps, its
-drop budget (1.12% against 1.0%) and the clock-pin and data slew limits. A
-trial second pass of the quadrant (run 20) cleared the drop, the output
-budget and the data slew with a finer strap pitch, the SDC read over the
-extracted parasitics and slew margins. Its flow is the one that `make`
-now runs, but the top was not rebuilt on it, so the hand-off databases of
-runs 17 and 25 are from the flow before it.
+`jerboa_ilv` is not signed off. Run 39 built it with `make top` at
+fourteen threads on the views of run 37, and its routed database
+(`6_final`) was judged by a whole sign-off run while its ECO round, the
+hand-off stage, was still running (runs/jerboa_ilv_signoff.txt). It fails
+setup by 21.5 ps at SS on two endpoints of the switch, data slew on nine
+pins of the command unit (350 ps against 320 ps), the drop on VSS (1.70%
+against 1.5%), every gate-level bench run, on a pass-term check of the
+quadrant's RTL that does not wait for a reset, and the committed views,
+which are still those of runs 17 and 25. Each stands in signoff/pending
+with its cause.
+Its other checks passed or were not applicable in that run, among them
+bench, coverage, mutants, equivalence, crossings, constraints, clocks and
+LVS; the project's own scan, floorplan and pin checks pass on it.
 
-The top routes with no overflow and no route marker on a spine of 60.2 um,
-and its clock tree holds the skew of both levels to 88.4 ps. It was judged
-on its routed database before its ECO round, which was stopped for time. It
-misses setup by 32.8 ps on the main reset's fan-out into the middle
-subnetworks, data and clock-pin slew, its drop budget at the switch's line
-SRAMs (2.22% against 1.5%) and the levels check, which needs a passing
-quadrant. The main-reset flag's crossing from `clk` had no bound in that
-run; it keeps one now, which the clk tree's latency breaks. Flat timing
-across both levels misses setup by 61.4 ps at SS on scan-input paths into
-the quadrants, and the quadrants' port paths exceed their budgets on both
-sides.
+The project's own checks of scan, reset, flat timing, skew, the floorplan
+targets and the drop across both levels (`make own-checks`) were run in
+part on runs 37 and 39: the scan shift and the floorplan, utilization,
+channel, SLVT and pin checks pass; the reset simulation passes on the RTL
+and fails on the gate-level netlists, where `scan_out` shows 16 unknown
+values during the pass since the RTL change took the reset off data
+registers; flat timing, skew, the hand-off SDC and the drop sum were not
+run, since they read the top's final sign-off run.
+Each was seen to fail on a bad input (runs/own_checks_bad.txt, from an
+earlier build). The testbench's reset and register-handshake checks fail on
+five deliberate RTL bugs from tests/cases, applied to scratch copies of the
+RTL (runs/bench_bad_inputs.txt).
 
-The mutant checks of both levels pass with survivors. One test added after
-the runs kills two of them; thirteen others were argued from the RTL to
-change nothing that the ports show, and one (`reg_rdata` taking a response
-before `reg_ack`) has no test, since the interface specification defines
-`reg_rdata` only with `reg_ack` (runs/records/signoff_first_pass.rst). The
-bench now checks `reg_rdata` at both edges of the `reg_ack` cycle, but that
-mutant changes the port only outside the cycle, and the reset and register
-runs pass on it in simulation, so it still survives.
+The mutant checks of both levels pass with survivors, argued in
+runs/records/mutant_survivors.rst. One of them (`reg_rdata` taking a
+response before `reg_ack`) has no test, since the interface specification
+defines `reg_rdata` only with `reg_ack`.
 
-Section 6 of the integration notes lists what is open.
+The hand-off views are built by `make views` (part of `make`) into
+build/views/; the small ones (LEF, Liberty, SDC, budget set, pin orders)
+are committed under views/ by `make views-update`. The GDS, SPEF and
+netlists are built, not committed: the quadrant's GDS is 75.5 MB, its
+netlist 8.0 MB and each SPEF 77.6 MB (run 37); the top's are listed in
+the integration notes, section 1.
+
+Release 1.0 has not been made: it needs both levels signed off and
+signoff/pending empty. Section 6 of the integration notes lists what is
+open.
