@@ -2,7 +2,7 @@
 
 Jerboa-ILV is the interleaver address and Benes permutation fabric of one decoder cluster in a 5G base-station decoder, built in ASAP7 for a 1.125 GHz clock. It joins 32 message banks to the 32 lanes of the decoder cores and moves one 16-bit word per lane per cycle in each direction, for LTE turbo, 802.16 CTC and channel deinterleave, NR LDPC and polar codes. The design is one hardened quadrant, `ilv_quadrant`, placed four times around a spine that holds the top level `jerboa_ilv`.
 
-![Routed top level, run 24](runs/jerboa_ilv_route.png)
+![Routed top level, run 39](runs/jerboa_ilv_route.png)
 
 ## Targets
 
