@@ -385,7 +385,7 @@ within one set is still to come.
 ========
 
 The block is fed from the chip's bumps over the cluster onto its M9 straps.
-Its grid is designed, and its static drop is judged, for 64 VDD and 64 VSS
+Its grid is designed, and its static drop is judged, for 64 VDD and 49 VSS
 bumps on a 40 um pitch for each rail over the whole die (the feed points of
 signoff/jerboa_ilv_bumps.toml). This bump plan is an assumption of the block,
 not a given of the chip. A bump map with a wider pitch, an offset grid or bumps
@@ -394,24 +394,25 @@ supply pair, ``VDD`` and ``VSS``, whose pins are the M9 straps of its LEF over
 the whole die. Inside, the quadrants take their supply at their M5 pins.
 
 The currents and drops of the sign-off runs are listed below, at TT and 0.7 V
-in the testbench's workload. They rest on the SRAMs' typical-only views, whose
-power is most of the quadrant's, so they are estimates.
+in the testbench's workload. They rest on the SRAMs' typical-only views, so
+they are estimates. In the top's analysis each quadrant draws its own run's
+power with its SRAMs at the requirements' figures: 64.3 mW, of which 21.3 mW
+in its cells and 43.0 mW in its SRAMs, at its M5 supply pins.
 
-===================================  ==================  ==================  ===========
-Figure                               Quadrant (run 17)   Top (run 25)        Cluster
-===================================  ==================  ==================  ===========
-power                                185.4 mW            47.5 mW             789.3 mW
-current per rail                     265 mA              68 mA               1.13 A
-current per bump, 64 a rail                                                  17.6 mA
-static drop, VDD                     1.12%               1.94%               3.06%
-static drop, VSS                     1.12%               2.22%               3.34%
-===================================  ==================  ==================  ===========
+===================================  ==================  ======================
+Figure                               Quadrant (run 37)   Top (run 39, 6_final)
+===================================  ==================  ======================
+power, the quadrant's own run        182.0 mW            n/a
+power drawn for a quadrant at the    64.3 mW             4 x 64.3 mW
+top
+static drop, VDD                     0.56% (worst rail)  1.47%
+static drop, VSS                     0.56% (worst rail)  1.70%
+===================================  ==================  ======================
 
-The cluster's figures count four quadrants and the top. The drops of the two
-levels add, and the requirements allow 2.5% per rail for both together, of
-which the specification gives the quadrant 1.0% and the top 1.5%. Both levels
-miss their share (section 10). The trial second pass of the quadrant (run 20)
-met its 1.0% with a strap pitch of 2.16 um.
+The drops of the two levels add, and the requirements allow 2.5% per rail
+for both together, of which the specification gives the quadrant 1.0% and
+the top 1.5%. The sum is 2.03% on VDD and 2.27% on VSS; the top misses its
+share on VSS by 0.2 points, at the switch's line SRAMs (section 10).
 
 7. Resets
 =========
@@ -471,41 +472,36 @@ The chip carries four clusters, so it places ``jerboa_ilv`` four times, each
 with its own 32 decoder cores, HARQ buffer port, cluster controller and
 register master. The instances share nothing: each has its own ``clk``,
 ``reg_clk``, resets, scan ports and bumps, and the same views serve all four.
-The four take about 3.16 W and 4.5 A a rail at
-TT, on the estimates of section 6.
+The four draw four times the block's current
+of section 6; the first pass's estimate was 3.16 W at TT (runs 17 and 25).
 
 10. Open items
 ==============
 
-Jerboa-ILV has not been signed off. Both levels have been judged in full once,
-and every miss stands in the project's pending list with its figure. The items
-below are open, each with the run that measured it.
+The quadrant is signed off (run 37). The top is not: its routed database
+was judged once by the sign-off command while its ECO round, the hand-off
+stage, ran (run 39). The items below are open, each with its run; the
+project's pending list holds each with its cause.
 
 =================================================  ===================================  ========
 Item                                               Figure                               Run
 =================================================  ===================================  ========
-quadrant setup at SS                               -12.1 ps (-6.6 ps in run 20)         17
-quadrant output budget at SS                       -7.4 ps on 10 ports                  17
-quadrant drop                                      1.12% against 1.0%                   17
-quadrant clock-pin slew at TT                      79.5 ps against 60 ps on 42 pins     17
-quadrant data slew at SS                           331 ps against 320 ps on 7 pins      17
-top setup at SS                                    -32.8 ps func, -22.4 ps shift        25
-top output budget, ``scan_out[30]``                -14.1 ps                             25
-top data slew                                      429 ps at SS against 320 ps          25
-top clock-pin slew at TT                           74.4 ps against 60 ps on 8 pins      25
-top drop                                           2.22% VSS, 1.94% VDD against 1.5%    25
-top judged on ``6_final``, before its ECO round    no ``7_final``                       25
-levels: the quadrant has no passing run            run 17 failed                        25
-flat setup at SS                                   -61.4 ps func, -22.4 ps shift        17, 25
-quadrant port paths over their budgets             setup -66.7 ps, hold -60.0 ps        17, 25
-quadrant utilization at the floorplan              48.8% against 53%                    own check
-register crossing of ``rst_n`` to the main-reset   -229.4 ps against its bound of one   25, own
-flag                                               period at SS                         SDC check
+top setup at SS, before the ECO round              -21.5 ps on 2 endpoints of the       39
+                                                   switch
+top data slew at SS, before the ECO round          350.4 ps against 320 ps on 9 pins    39
+top drop on VSS                                    1.70% against 1.5% (2.27% with the   37, 39
+                                                   quadrant, within 2.5%)
+top route marker before the ECO round              1 end-of-line keep-out on M4         39
+gate-level bench of the top                        a pass-term check of the quadrant's  39
+                                                   RTL fires from a random start
+top's hand-off views and budget set                those of runs 17 and 25              39
+top's final database (``7_final``) judged          not this pass                        39
+flat timing, skew and budgets of both levels       not run this pass                    own
+reset simulation of the netlists                   16 unknown ``scan_out`` values       own
+                                                   during the pass
 =================================================  ===================================  ========
 
 The timing, power and drop figures rest on the SRAMs' typical-only views and
 are estimates. The drop at the top rests on the bump plan of section 6. The
 register crossing relies on the ``clk`` period staying under the ``reg_clk``
-period. The budget set of section 5.2 does not yet hold on both
-sides in every placement, and the run that shows every port path of every
-copy within it is still to come.
+period.
