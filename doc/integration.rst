@@ -402,7 +402,8 @@ in its cells and 43.0 mW in its SRAMs, at its M5 supply pins.
 ===================================  ==================  ======================
 Figure                               Quadrant (run 37)   Top (run 39, 6_final)
 ===================================  ==================  ======================
-power, the quadrant's own run        182.0 mW            n/a
+power, each level's own run          182.0 mW            306.9 mW, four
+                                                         quadrants included
 power drawn for a quadrant at the    64.3 mW             4 x 64.3 mW
 top
 static drop, VDD                     0.56% (worst rail)  1.47%

@@ -71,8 +71,8 @@ quadrant's RTL that does not wait for a reset, and the committed views,
 which are still those of runs 17 and 25. Each stands in signoff/pending
 with its cause.
 Its other checks passed or were not applicable in that run, among them
-bench, coverage, mutants, equivalence, crossings, constraints, clocks and
-LVS; the project's own scan, floorplan and pin checks pass on it.
+bench, coverage, mutants, equivalence, crossings, constraints, clocks, DRC,
+LVS and levels (the top stands on the GDS of the signed-off quadrant); the project's own scan, floorplan and pin checks pass on it.
 
 The project's own checks of scan, reset, flat timing, skew, the floorplan
 targets and the drop across both levels (`make own-checks`) were run in
