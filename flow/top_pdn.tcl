@@ -92,6 +92,23 @@ define_pdn_grid -name quadrants -macro -cells ilv_quadrant -voltage_domains CORE
 add_pdn_stripe -grid quadrants -layer M8 -width $m8_width \
   -spacing [expr {2 * $m8_step - $m8_width}] -pitch $m8_pitch -starts_with GROUND \
   -offset [expr {fmod($pin_mid - $m8_step, $m8_pitch)}]
+
+# Three more VSS straps near the midline give each VSS pin two further stacks
+# at 1.02 and 1.24 um from its middle and a third at 1.78 um. The analysis
+# netlist of this grid (write_pg_spice) put about 8.6 ohm between each VSS
+# pin's middle and M8: 1.5 ohm of M5 to the stack and 7 ohm in its three
+# cut levels, which with 64 VSS pins and 64 mW a quadrant is most of the
+# top's VSS drop. With the three straps the flow's estimate on the grid alone
+# (quadrants at 64.31 mW each) fell from 12.8 to 9.9 mV at u_quad_sw and VDD
+# kept its 10.4 mV. The straps are VSS only: one next to the VDD strap of the
+# pair, 0.28 um away, made pdngen shrink every VDD stack of the grid to fewer
+# rows, and a VDD strap below the pair would meet a VSS piece of the west
+# strip at the quadrant's edge. Offsets are to the strap's centre. The three
+# take twelve more M6 tracks near each quadrant's middle.
+foreach dy {-1.02 -1.78 1.24} {
+  add_pdn_stripe -grid quadrants -layer M8 -width $m8_width -nets VSS -pitch $m8_pitch \
+    -number_of_straps 1 -offset [expr {$pin_mid + $dy}]
+}
 add_pdn_connect -grid quadrants -layers {M5 M8} -max_rows 4 -cut_pitch 0.078
 add_pdn_connect -grid quadrants -layers {M8 M9} -cut_pitch 0.114
 
