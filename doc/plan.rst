@@ -476,6 +476,21 @@ With the spine's M6 alone, each line SRAM (7.2 mW with its clock pin's
 energy) read 11.7 mV of VSS drop, against about 5 mV for the spine's cells
 beside them (run 39).
 
+Over each quadrant, M8 belongs to a grid of its own, set from the midline of
+the quadrant's M5 supply pins: a VSS and a VDD strap of 0.48 um, 0.26 um
+either side of the midline, repeat at 5.4 um. The drop analysis draws each
+pin's current at the pin's middle, and the analysis netlist of the grid put
+about 8.6 ohm between the middle of each VSS pin and M8: 1.5 ohm of M5 to the
+nearest stack and 7 ohm in the stack's three cut levels. Three more VSS
+straps, at 1.02 and 1.78 um below the midline and 1.24 um above it, give
+every VSS pin three more stacks near its middle. The flow's estimate at
+placement then read 9.07 mV on VSS and 9.47 mV on VDD (run 43), against
+11.7 mV on VSS in run 40. The added straps are VSS only: a VSS strap 0.28 um
+from the pair's VDD strap made pdngen shrink every VDD stack of the grid, and
+a VDD strap below the pair would meet a VSS piece of the west strip at the
+quadrant's edge. They take twelve more M6 tracks near each quadrant's
+middle.
+
 =======  ==========  =================  ==============================================
 Layer    Width (um)  Pitch (um)         Use
 =======  ==========  =================  ==============================================
@@ -485,7 +500,9 @@ M5       0.12        2.16 for each net  spine and strips, across the SRAMs' M4 s
 M6       0.288       5.4 for each net   spine and strips
 M6       0.288       2.16 for each net  over the LDPC table and the line SRAMs
 M7       0.544       5.4 for each net   spine and strips
-M8       1.6         5.4 for each net   whole die, stacks to the quadrants' M5 pins
+M8       1.6         5.4 for each net   spine and strips
+M8       0.48        5.4 for each net   over the quadrants, stacks to their M5 pins, and
+                                        three more VSS straps near each quadrant's midline
 M9       3.0         8.0 for each net   whole die, VDD and VSS alternate every 4.0 um
 =======  ==========  =================  ==============================================
 
