@@ -70,12 +70,15 @@ No.  Commit       Level, stage     WNS ps   TNS ps    Hold ps   Overfl.  DRC    
 41   970dd67 (1)  top, final       +5.6     0.0       +3.8      0        0         79.0%  75,785     closure_pass.rst
 42   44991f0      quadrant, final  +0.4     0.0       +6.2      0        0         60.6%  10,341     closure_pass.rst
 42   44991f0      top, final       +5.6     0.0       +3.8      0        0         79.0%  75,785     closure_pass.rst
+43   8d98938      quadrant, final  +0.4     0.0       +6.2      0        0         60.6%  10,341     closure_pass.rst
+43   8d98938      top, GRT         -15.0    -16.8     -5.1      0        not run   79.0%  75,774     closure_pass.rst
+43   8d98938      top, final       +4.5     0.0       +3.5      0        0         79.0%  75,785     closure_pass.rst
 ===  ===========  ===============  =======  ========  ========  =======  ========  =====  =========  =====================
 
 Runs 26 to 37 are those of runs/records/closure_pass.rst, with the thread
 count that each was run at: run 26 at eight threads, run 27 at eight and
 twelve, run 28 at ten, runs 29, 31 and 32 at ten, run 30 at five, runs 33
-and 34 at five, runs 35 to 37 at ten, run 39 at fourteen, runs 40 and 41 at ten, and run 42 at ten. Run 37's
+and 34 at five, runs 35 to 37 at ten, run 39 at fourteen, runs 40 and 41 at ten, and runs 42 and 43 at ten. Run 37's
 sign-off row is the sign-off command's (runs/ilv_quadrant_signoff.txt); run
 39's route row is its routed database before the ECO round, which a sign-off
 run read at the same figures (runs/jerboa_ilv_signoff.txt). Run 29's final row is its ECO
@@ -96,6 +99,12 @@ synthesis read the RTL of commit efdf8c8, whose change lies inside
 assertions, and both synthesized netlists equal those of the earlier
 builds): it rebuilt the quadrant of run 37 and the top of runs 40 and 41
 with the same figures at every stage, run times aside.
+Run 43 is ``make -j2 all`` at ten threads from an empty build folder on a
+new machine, started at commit e72cbdf; commit 8d98938, the top's grid
+script with three more VSS straps over each quadrant, landed before the top's
+grid stage ran, and no quadrant stage reads that script. Its quadrant repeated
+run 42 at every stage, and so did the top up to the routed database, whose
+ECO round came out 1.1 ps under run 42's in setup.
 Runs 33 to 37 redo only the ECO round of run 31, whose earlier stages they
 share. A stage's area is the design area that OpenROAD reports, n/a where
 the row's report gives none.

@@ -334,3 +334,47 @@ under them (rebuilt 11 of 12, electrical 13 of 14, slack 45 of 46, gatesim 24
 of 25 and routing 6 of 7 items passed, the one miss of each being that row).
 The pending list now holds only the VSS drop among the sign-off's items; the
 run that reads it is still to be made.
+
+
+Three more VSS straps over each quadrant (run 43)
+-------------------------------------------------
+
+Run 42's top missed the static drop on VSS alone: 1.62% (11.3 mV) at the
+middle of ``u_quad_sw``'s supply pins, where the analysis draws each pin's
+current. The analysis netlist of the top grid (``write_pg_spice`` on the
+grid database, in a scratch tree) showed the path from that point: each VSS
+pin's middle reaches M8 through 1.5 ohm of M5 to the stack 0.39 um away and
+about 7 ohm in the stack's three cut levels (M5 to M6 2.95 ohm, M6 to M7 and
+M7 to M8 2.05 ohm each), so about 8.6 ohm for each of the 64 VSS pins of a
+quadrant, which at 64.31 mW a quadrant is most of the drop. The next attempt
+of the pending list, more stacks near the middle of each pin, was then weighed
+on the grid alone in that scratch tree (``analyze_power_grid`` on the grid
+database, quadrants at 64.31 mW, top cells not placed), where run 42's grid
+read 12.8 mV on VSS and 10.4 mV on VDD:
+
+===========================================  ==========  ==========
+M8 straps added near the midline             VSS mV      VDD mV
+===========================================  ==========  ==========
+none (run 42)                                12.8        10.4
+VDD at -1.02 um, VSS at +1.02 um             10.8        9.05
+as above, and VSS -1.745, VDD +1.745 um      10.1        8.68
+VSS at -1.02 and +1.02 um                    9.88        10.9
+VSS at -1.02 and -1.745 um                   10.9        10.4
+VSS at -1.02 and +1.24 um                    10.2        10.4
+VSS at -1.02, -1.78 and +1.24 um             9.93        10.4
+===========================================  ==========  ==========
+
+The first two put a VDD strap below the pair, where it met a VSS piece of
+the west strip at ``u_quad_sw``'s edge, and the fourth made pdngen shrink
+every VDD stack of the grid to fewer rows (a VSS strap 0.28 um from the
+pair's VDD strap), which raised VDD. Commit 8d98938 takes the last: three
+VSS-only straps, twelve more M6 tracks near each quadrant's middle, and no
+VDD stack changed. Run 43 rebuilt both levels with it. The flow's estimate at
+placement (quadrants at their planned 58.6 mW) read 9.07 mV on VSS and
+9.47 mV on VDD, against 11.7 mV on VSS in run 40; the top's global route and
+routed database read the figures of run 42, and its ECO round ended at
++4.5 ps at SS and +3.5 ps of hold at FF with no marker (runs/jerboa_ilv_eco.txt).
+The sign-off's ir check, run alone on the routed database of run 43
+(``--only ir -D stage=6_final``; the ECO round does not touch the grid),
+read VSS 1.1951% (8.37 mV, at the same point) and VDD 1.4686% (10.3 mV at
+``u_quad_ne``), both within 1.5%.
