@@ -398,20 +398,23 @@ power with its SRAMs at the requirements' figures: 64.3 mW, of which 21.3 mW
 in its cells and 43.0 mW in its SRAMs, at its M5 supply pins.
 
 ===================================  ==================  ======================
-Figure                               Quadrant (run 42)   Top (run 42)        
+Figure                               Quadrant (run 43)   Top (run 43)        
 ===================================  ==================  ======================
 power, each level's own run          182.0 mW            306.9 mW, four
                                                          quadrants included
 power drawn for a quadrant at the    64.3 mW             4 x 64.3 mW
 top
-static drop, VDD                     0.56% (worst rail)  within 1.5%
-static drop, VSS                     0.56% (worst rail)  1.62%
+static drop, VDD                     0.56% (worst rail)  1.47% (10.3 mV)
+static drop, VSS                     0.46%               1.20% (8.37 mV)
 ===================================  ==================  ======================
 
 The drops of the two levels add, and the requirements allow 2.5% per rail
 for both together, of which the specification gives the quadrant 1.0% and
-the top 1.5%. The sum on VSS is 2.18%; the top misses its share on VSS by
-0.12 points, at the middle of ``u_quad_sw``'s supply pins (section 10).
+the top 1.5%. The sums are 2.03% on VDD and 1.66% on VSS (``make
+check-drop`` on the sign-off runs of run 43, runs/drop_sum.txt). Over each
+quadrant, the top's M8 carries three more VSS straps near the midline of the
+quadrant's supply pins (Jerboa-ILV specification, section 8.4); they take
+twelve more M6 tracks near each quadrant's middle.
 
 7. Resets
 =========
@@ -477,21 +480,19 @@ of section 6; the first pass's estimate was 3.16 W at TT (runs 17 and 25).
 10. Open items
 ==============
 
-The quadrant is signed off (runs 37 and 42). The top is not: its sign-off
-run on run 42's final database missed the drop on VSS, and read a pending
-list that still held rows of run 39 (runs/records/closure_pass.rst). The
-items below are open; the project's pending list holds each with its cause.
+Both levels are signed off on run 43: the quadrant's and the top's sign-off
+runs gave SIGNOFF PASS (runs/ilv_quadrant_signoff.txt,
+runs/jerboa_ilv_signoff.txt). The items below are open; the project's
+pending list holds each with its cause.
 
 =================================================  ===================================  ========
 Item                                               Figure                               Run
 =================================================  ===================================  ========
-top drop on VSS                                    1.62% against 1.5% (2.18% with the   42
-                                                   quadrant, within 2.5%)
-budget set                                         3 groups without a budget that both  42
+budget set                                         3 groups without a budget that both  43
                                                    sides meet (section 5.2)
-flat timing, skew, hand-off SDC and drop sum       not run on run 42                    own
-sign-off run of the top with the present pending   not made                             42
-list
+flat timing and skew across both levels            see signoff/pending                  43
+release 1.0                                        not made: signoff/pending is not     43
+                                                   empty
 =================================================  ===================================  ========
 
 The timing, power and drop figures rest on the SRAMs' typical-only views and

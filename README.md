@@ -7,21 +7,22 @@ Jerboa-ILV is the interleaver address and Benes permutation fabric of one decode
 ## Targets
 
 The targets of the requirements are listed below against the figures of
-run 42, which rebuilt both levels with `make` at ten threads from an empty
-build folder at commit 44991f0 and repeated the quadrant of run 37 and the
-top of run 41 at every stage. The figures are those of the sign-off runs of
-run 42 (runs/ilv_quadrant_signoff.txt, runs/jerboa_ilv_signoff.txt);
+run 43, which rebuilt both levels with `make` at ten threads from an empty
+build folder, the top with the grid of commit 8d98938 (three more VSS straps
+over each quadrant), and repeated the quadrant of runs 37 and 42. The
+figures are those of the sign-off runs of run 43
+(runs/ilv_quadrant_signoff.txt, runs/jerboa_ilv_signoff.txt);
 runs/index.rst names the commit and thread count of each run, and the records
 are in runs/records/closure_pass.rst. Every miss stands in signoff/pending.
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| main clock `clk` at SS, 0.63 V, 100 C | 888 ps, 27 ps setup and 8 ps hold uncertainty | quadrant setup +0.49 ps, hold +6.2 ps; top setup +5.59 ps at SS, hold +3.65 ps at FF (sign-off runs, both modes, all corners) | 42 |
-| register port clock `reg_clk` | 250 MHz, asynchronous | the top's crossings pass | 42 |
+| main clock `clk` at SS, 0.63 V, 100 C | 888 ps, 27 ps setup and 8 ps hold uncertainty | quadrant setup +0.49 ps, hold +6.2 ps; top setup +4.5 ps at SS, hold +3.22 ps at FF (sign-off runs, both modes, all corners) | 43 |
+| register port clock `reg_clk` | 250 MHz, asynchronous | the top's crossings pass | 43 |
 | port delays | lanes 355 ps, command and soft-bit bus 400 ps, register port 2.0 ns | in the SDC as specified; the quadrant's port budgets (plan, section 7) pass its sign-off run | 37 |
 | clock skew across both levels | 100 ps | quadrant 55.9 ps, port registers within 36.9 ps of the mean arrival; across both levels not measured this pass (the flat check needs the top's final database) | 37, 39 |
 | SLVT share | at most 28% of cells | 0% (LVT only) | runs/cell_counts.txt |
-| static IR drop | 1.0% in the quadrant, 1.5% at the top | quadrant 0.56% (3.94 mV); top VDD within 1.5%, VSS 1.62% (11.3 mV, fails) at the middle of a quadrant's supply pins; both levels 2.03% on VDD and 2.08% on VSS against 2.5% (`make check-drop`, runs/drop_sum.txt) | 42 |
+| static IR drop | 1.0% in the quadrant, 1.5% at the top | quadrant 0.56% (3.94 mV); top VDD 1.47% (10.3 mV), VSS 1.20% (8.37 mV), each at the middle of a quadrant's supply pins; both levels 2.03% on VDD and 1.66% on VSS against 2.5% (`make check-drop`, runs/drop_sum.txt) | 43 |
 | quadrant utilization | 53% at the start | 53% at the floorplan (die 142.29 x 123.93 um, 17,634 um2 against the goal of 18,600), 60.6% final | 31, 37 |
 | plain channels | at most 12 um | 6.75 um between the quadrants of a row, 6.0 to 6.04 um strips | 39 |
 | bank read to lane, lane to bank write | at most 6 cycles each | 6 and 6, asserted in every bench run | sign-off bench, run 37 |
@@ -49,20 +50,18 @@ The project needs Yosys, OpenROAD with the ASAP7 platform of its flow scripts, V
 
 ## Status
 
-`ilv_quadrant` is signed off: run 42 rebuilt it from an empty build folder
-and passed a whole run of the sign-off command (SIGNOFF PASS,
+`ilv_quadrant` is signed off: run 43 rebuilt it from an empty build folder
+and passed a whole run of the sign-off command (SIGNOFF PASS, 30 passed,
 runs/ilv_quadrant_signoff.txt) with setup +0.49 ps at SS and hold +6.2 ps at
-FF, the figures of run 37.
+FF, the figures of runs 37 and 42.
 
-`jerboa_ilv` is not signed off. Its sign-off run on run 42's final database
-read setup +5.59 ps at SS, hold +3.65 ps at FF, 306.9 mW, a clean route, and
-a gate-level bench that passes (24 of 25 items), and it misses the static
-drop on VSS: 1.62% against 1.5% at the middle of `u_quad_sw`'s supply pins.
-Its verdict was SIGNOFF FAIL, because the run read the pending list of run
-39, whose rows for setup, slew, a route marker, the gate-level bench, the
-views and the record had nothing under them any more. Those rows are gone;
-the list now holds the VSS drop and the project's own checks that were not
-run on run 42, and the run that reads it is still to be made.
+`jerboa_ilv` is signed off: its sign-off run on run 43's final database gave
+SIGNOFF PASS, 31 passed (runs/jerboa_ilv_signoff.txt), with setup +4.5 ps at
+SS, hold +3.22 ps at FF, 306.93 mW, a clean route, a gate-level bench of 24
+of 24 items, and the static drop within 1.5% on both rails (VDD 1.47%, VSS
+1.20%). The VSS drop, 1.62% in run 42, was closed by three more VSS straps
+over the middle of each quadrant (commit 8d98938, runs/records/closure_pass.rst).
+The top's VDD drop, 1.47%, keeps 0.03 points of margin.
 
 The project's own checks of scan, reset, flat timing, skew, the floorplan
 targets and the drop across both levels (`make own-checks`) were run in
