@@ -63,14 +63,18 @@ of 24 items, and the static drop within 1.5% on both rails (VDD 1.47%, VSS
 over the middle of each quadrant (commit 8d98938, runs/records/closure_pass.rst).
 The top's VDD drop, 1.47%, keeps 0.03 points of margin.
 
-The project's own checks of scan, reset, flat timing, skew, the floorplan
-targets and the drop across both levels (`make own-checks`) were run in
-part on runs 37 and 39, and not on run 42: the scan shift and the floorplan, utilization,
-channel, SLVT and pin checks pass, and the reset simulation passes on the
-RTL and on the gate-level netlists of runs 37 and 39 (with `scan_out` no
-longer counted among the control outputs, commit 258bf08). Flat timing, skew,
-the budget fit and the hand-off SDC were not run on run 42 (the drop sum passes on it, runs/drop_sum.txt):
-they read both levels' sign-off runs of one build (signoff/pending).
+The project's own checks ran on run 43 (runs/own_checks.txt): the scan
+shift, the reset simulation, the floorplan, utilization, channel, SLVT and
+pin checks, the clock skew across both levels (81.3 ps at SS and 72.1 ps at
+FF against 100 ps), the hand-off SDC (within 1 ps of the sign-off runs) and
+the drop across both levels pass. Flat timing of both levels together meets
+setup and hold (func at SS: +4.5 ps setup, +19.5 ps hold), but fails on the
+quadrant-side setup budgets: the paths inside three quadrant copies from
+`pass_window[2]` and `step_entry` take up to 26.1 ps more than the budget
+allows, counted from each copy's mean clock arrival, and on the hold budgets
+of `scan_out` and `tag_bank` in func at FF on both sides (down to -5.2 ps).
+With the budget set's three misfit groups this stays open in
+signoff/pending.
 Each was seen to fail on a bad input (runs/own_checks_bad.txt, from an
 earlier build). The testbench's reset and register-handshake checks fail on
 five deliberate RTL bugs from tests/cases, applied to scratch copies of the
