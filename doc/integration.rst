@@ -14,12 +14,12 @@ specified in the Jerboa-ILV interface specification. The floorplan, clocks and
 power grid are specified in the Jerboa-ILV specification.
 
 The figures below come from the runs named beside them in the Jerboa-ILV run
-table. Run 42 rebuilt both levels from an empty build folder with ``make``:
-its quadrant repeats run 37, which is signed off, and its top repeats runs
-40 and 41 (the top's ECO round with a setup margin of 25 ps). The hand-off
-views under ``views/``, the budget set and the pin files are those of run
-42. Tables that name an earlier run (the flat clock figures of section 4)
-were not measured again on run 42. A figure that names a run is that run's
+table. Run 43 rebuilt both levels from an empty build folder with ``make``:
+its quadrant repeats runs 37 and 42, and its top has three more VSS straps
+over each quadrant; both are signed off. The hand-off views under
+``views/``, the budget set and the pin files are those of run 43. Tables
+that name an earlier run (the flat clock figures of section 4, the file
+sizes of run 42) were not measured again on run 43. A figure that names a run is that run's
 and changes when the level is built again.
 
 1. Hand-off views

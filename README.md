@@ -20,7 +20,7 @@ are in runs/records/closure_pass.rst. Every miss stands in signoff/pending.
 | main clock `clk` at SS, 0.63 V, 100 C | 888 ps, 27 ps setup and 8 ps hold uncertainty | quadrant setup +0.49 ps, hold +6.2 ps; top setup +4.5 ps at SS, hold +3.22 ps at FF (sign-off runs, both modes, all corners) | 43 |
 | register port clock `reg_clk` | 250 MHz, asynchronous | the top's crossings pass | 43 |
 | port delays | lanes 355 ps, command and soft-bit bus 400 ps, register port 2.0 ns | in the SDC as specified; the quadrant's port budgets (plan, section 7) pass its sign-off run | 37 |
-| clock skew across both levels | 100 ps | quadrant 55.9 ps, port registers within 36.9 ps of the mean arrival; across both levels not measured this pass (the flat check needs the top's final database) | 37, 39 |
+| clock skew across both levels | 100 ps | 81.3 ps at SS and 72.1 ps at FF over the 26,602 `clk` registers of both levels (`make check-skew`, runs/own_checks.txt) | 43 |
 | SLVT share | at most 28% of cells | 0% (LVT only) | runs/cell_counts.txt |
 | static IR drop | 1.0% in the quadrant, 1.5% at the top | quadrant 0.56% (3.94 mV); top VDD 1.47% (10.3 mV), VSS 1.20% (8.37 mV), each at the middle of a quadrant's supply pins; both levels 2.03% on VDD and 1.66% on VSS against 2.5% (`make check-drop`, runs/drop_sum.txt) | 43 |
 | quadrant utilization | 53% at the start | 53% at the floorplan (die 142.29 x 123.93 um, 17,634 um2 against the goal of 18,600), 60.6% final | 31, 37 |
