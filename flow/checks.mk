@@ -68,7 +68,7 @@ CLOCK_TREE := $(if $(filter 4_% 5_% 6_% 7_%,$(CHECK_STAGE)),1)
 flat_session = CORNER=$(1) MODE=$(2) LIBS="$(call corner_lib_list,$(1))" CLOCK_TREE=$(CLOCK_TREE) \
     QUADRANT_NETLIST=$(FLAT_QUADRANT_NETLIST) TOP_NETLIST=$(FLAT_TOP_NETLIST) \
     $(call flat_spef,$(1)) SDC="constraints/jerboa_ilv_$(2).sdc $(4)" \
-    QUADRANT_SDC=constraints/ilv_quadrant_func.sdc $(check_sta) scripts/$(3).tcl
+    QUADRANT_SDC=constraints/signoff/ilv_quadrant_$(2).sdc $(check_sta) scripts/$(3).tcl
 
 flat_inputs = $(if $(filter $(FINAL_STAGE),$(CHECK_STAGE)),,$(QUADRANT_NETLIST) $(TOP_NETLIST))
 

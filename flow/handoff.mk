@@ -152,7 +152,7 @@ define handoff_sdc_run
     || { tail -n 20 $(@:.sdc=_sdc.log); rm -f $@; exit 1; }; fi
 endef
 
-$(HQ)/ilv_quadrant_%.sdc: constraints/ilv_quadrant_%.sdc scripts/handoff_sdc.tcl FORCE
+$(HQ)/ilv_quadrant_%.sdc: constraints/signoff/ilv_quadrant_%.sdc scripts/handoff_sdc.tcl FORCE
 	$(call need,$(QUADRANT_FINAL).v $(QUADRANT_FINAL).spef)
 	@mkdir -p $(@D)
 	$(call handoff_sdc_run,ilv_quadrant,$(QUADRANT_FINAL).v,$(QUADRANT_FINAL).spef,)
@@ -198,10 +198,11 @@ BUDGET_RAW := $(HANDOFF)/budgets/raw
 budget_session = BUDGET_OUT=$@ CORNER=$(1) MODE=$(2) LIBS="$(call corner_lib_list,$(1))" CLOCK_TREE=1 \
     QUADRANT_NETLIST=$(HQ)/ilv_quadrant.v TOP_NETLIST=$(HT)/jerboa_ilv.v \
     QUADRANT_SPEF=$(HQ)/ilv_quadrant_slow.spef TOP_SPEF=$(HT)/jerboa_ilv_slow.spef \
-    SDC=constraints/jerboa_ilv_$(2).sdc QUADRANT_SDC=constraints/ilv_quadrant_func.sdc \
+    SDC=constraints/jerboa_ilv_$(2).sdc QUADRANT_SDC=constraints/signoff/ilv_quadrant_$(2).sdc \
     $(handoff_sta) scripts/budget_set.tcl
 
-$(BUDGET_RAW)/%.tsv: scripts/budget_set.tcl scripts/flat_design.tcl $(HQ)/ilv_quadrant.v \
+$(BUDGET_RAW)/%.tsv: scripts/budget_set.tcl scripts/flat_design.tcl scripts/quadrant_budgets.tcl \
+		constraints/signoff/ilv_quadrant_func.sdc constraints/signoff/ilv_quadrant_shift.sdc $(HQ)/ilv_quadrant.v \
 		$(HT)/jerboa_ilv.v $(HQ)/ilv_quadrant_slow.spef $(HT)/jerboa_ilv_slow.spef
 	@mkdir -p $(@D)
 	$(call run,$(call budget_session,$(word 2,$(subst _, ,$*)),$(word 1,$(subst _, ,$*))),$(@:.tsv=.log))

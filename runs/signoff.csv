@@ -9,7 +9,7 @@ ilv_quadrant,exceptions,2
 ilv_quadrant,hold_slack_ns,0.006212
 ilv_quadrant,period_ns,0.888
 ilv_quadrant,power_mw,182.045
-ilv_quadrant,setup_slack_ns,0.000489
+ilv_quadrant,setup_slack_ns,0.006516
 ilv_quadrant,synth_cells,32590
 ilv_quadrant,timed_endpoints,27600
 ilv_quadrant,wire_length_um,339682

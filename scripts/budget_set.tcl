@@ -6,7 +6,8 @@
 # quadrant port and placement, the range of budgets that both sides meet is
 # written to BUDGET_OUT, counted from the mean clock arrival at that
 # quadrant's registers: the low end is what one side needs, the high end
-# what the other side allows. scripts/budget_set.py joins the sessions.
+# what the other side allows, with the budget of the quadrant's sign-off SDC
+# of the mode (QUADRANT_SDC). scripts/budget_set.py joins the sessions.
 source scripts/flat_design.tcl
 
 set corner $::env(CORNER)
@@ -66,10 +67,11 @@ proc boundary_cells {hierarchical_pin direction} {
 
 set clock_pins [register_clock_pins]
 set period [get_property [get_clocks clk] period]
-set setup_uncertainty 0.0
-set hold_uncertainty  0.0
-regexp {set_clock_uncertainty -setup (\S+)} [exec cat [lindex $::env(SDC) 0]] -> setup_uncertainty
-regexp {set_clock_uncertainty -hold (\S+)} [exec cat [lindex $::env(SDC) 0]] -> hold_uncertainty
+# The budgets and uncertainty of the quadrant's sign-off SDC of this mode
+source scripts/quadrant_budgets.tcl
+quadrant_budgets [input_file QUADRANT_SDC]
+set setup_uncertainty [dict get $::quadrant_uncertainty setup]
+set hold_uncertainty  [dict get $::quadrant_uncertainty hold]
 
 # Mean clock arrival at the registers of each quadrant and of the top
 proc mean_arrival {prefix} {
@@ -86,8 +88,11 @@ proc mean_arrival {prefix} {
                 }
             }
         }
+        # Each register's latency is taken midway between its early and
+        # late arrival, as in flat_timing.tcl and the sign-off's port delays
         if {$inside} {
-            set sum [expr {$sum + [get_property $pin arrival_max_$edge]}]
+            set sum [expr {$sum + ([get_property $pin arrival_max_$edge] \
+                + [get_property $pin arrival_min_$edge]) / 2.0}]
             incr count
         }
     }
@@ -95,7 +100,7 @@ proc mean_arrival {prefix} {
 }
 
 set out [open $::env(BUDGET_OUT) w]
-puts $out [join {mode corner copy port direction check low high quadrant_arrival top_arrival} \t]
+puts $out [join {mode corner copy port direction check low high budget quadrant_arrival top_arrival} \t]
 set top_mean [mean_arrival ""]
 
 foreach quadrant $quadrants {
@@ -129,8 +134,12 @@ foreach quadrant $quadrants {
                           [expr {$hold_uncertainty - $required_min}]]
             }
             foreach {check low high} $ranges {
+                set budget [quadrant_budget $direction [expr {$check eq "setup" ? "max" : "min"}] $port]
+                if {$budget eq ""} {
+                    set budget none
+                }
                 puts $out [join [list $mode $corner $quadrant $port $direction $check \
-                    [format %.2f $low] [format %.2f $high] \
+                    [format %.2f $low] [format %.2f $high] $budget \
                     [format %.2f $mean] [format %.2f $top_mean]] \t]
             }
         }

@@ -64,65 +64,18 @@ foreach {check min_max} {setup max hold min} {
     }
 }
 
-if {$mode ne "func"} {
-    puts [expr {$failures ? "FLAT TIMING FAIL: $failures items" : "FLAT TIMING PASS"}]
-    exit [expr {$failures > 0}]
-}
-
 # --------------------------------------------------------------------------
 # Quadrant budgets
 # --------------------------------------------------------------------------
 
-# The quadrant's own SDC is run in a scratch interpreter in which only the
-# port delays and the uncertainty are recorded, so the budgets are those
-# that its sign-off run uses.
-set budgets {}
-set uncertainty [dict create setup 0.0 hold 0.0]
-
-proc record_delay {direction args} {
-    global budgets
-    set limit [expr {"-min" in $args ? "min" : "max"}]
-    set value [lindex $args [expr {[lsearch $args -$limit] + 1}]]
-    lappend budgets [list $direction $limit [lindex $args end] $value]
-}
-
-proc record_uncertainty {args} {
-    global uncertainty
-    dict set uncertainty [expr {"-hold" in $args ? "hold" : "setup"}] [lindex $args end-1]
-}
-
-set parser [interp create]
-$parser eval {
-    proc unknown {args} {
-        return ""
-    }
-    proc source {args} {
-    }
-    proc get_ports {patterns} {
-        return $patterns
-    }
-}
-$parser alias set_input_delay record_delay input
-$parser alias set_output_delay record_delay output
-$parser alias set_clock_uncertainty record_uncertainty
-set file [open [input_file QUADRANT_SDC]]
-$parser eval [read $file]
-close $file
-interp delete $parser
+# The quadrant's sign-off SDC of this mode gives the budgets
+# (quadrant_budgets.tcl), in shift as in the functional mode.
+source scripts/quadrant_budgets.tcl
+quadrant_budgets [input_file QUADRANT_SDC]
+set uncertainty $::quadrant_uncertainty
 
 proc budget_of {direction limit port} {
-    global budgets
-    foreach budget $budgets {
-        lassign $budget budget_direction budget_limit patterns value
-        if {$budget_direction eq $direction && $budget_limit eq $limit} {
-            foreach pattern $patterns {
-                if {[string match $pattern $port]} {
-                    return $value
-                }
-            }
-        }
-    }
-    return ""
+    return [quadrant_budget $direction $limit $port]
 }
 
 # Times at a pin, from the worst transition: arrival, and required derived

@@ -17,15 +17,19 @@ gds   = "build/ilv_quadrant/7_final.gds"
 
 [[mode]]
 name = "func"
-sdc  = ["constraints/ilv_quadrant_func.sdc"]
+sdc  = ["constraints/signoff/ilv_quadrant_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/ilv_quadrant_shift.sdc"]
+sdc  = ["constraints/signoff/ilv_quadrant_shift.sdc"]
 
 # ----------------------------------------------------------------------------
 # Port budgets, one set for all four placements
 # ----------------------------------------------------------------------------
+
+# The budget set of signoff/ilv_quadrant_*.sdc in the constraints: each
+# bus's budget lies inside the range that the flat timing of both levels
+# measured on every copy (views/budgets).
 
 [[timing.port]]
 name      = ["lane_*"]
@@ -38,8 +42,16 @@ load_ff   = 5.0
 [[timing.port]]
 name      = ["reset_n"]
 modes     = ["func"]
-input_ns  = [-0.030, 0.560]
-output_ns = [0.0, 0.600]
+input_ns  = [-0.030, 0.556]
+output_ns = [-0.006, 0.580]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["pass_window*", "pass_mode*", "pass_start", "pass_order", "step_entry", "step_issue"]
+modes     = ["func"]
+input_ns  = [-0.030, 0.430]
+output_ns = [-0.006, 0.580]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
@@ -47,15 +59,23 @@ load_ff   = 5.0
 name      = ["*"]
 modes     = ["func"]
 input_ns  = [-0.030, 0.470]
-output_ns = [-0.015, 0.600]
+output_ns = [-0.006, 0.580]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["lane_*"]
+modes     = ["shift"]
+input_ns  = [-0.030, 4.0]
+output_ns = [0.010, 4.0]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns  = [-0.030, 4.0]
+output_ns = [-0.006, 4.0]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
 
