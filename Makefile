@@ -113,6 +113,13 @@ endef
 
 FORCE:
 
+# The views and the checks' netlists read the flow's databases and never
+# start a flow stage: their recipes decide for themselves whether an output
+# is stale, and name STALE_CHECK so that they always run. FORCE cannot serve
+# there, since under '.SECONDARY:' a missing prerequisite remakes nothing.
+.PHONY: STALE_CHECK
+STALE_CHECK:
+
 # --------------------------------------------------------------------------
 # Quadrant stages
 # --------------------------------------------------------------------------
@@ -206,3 +213,4 @@ check-floorplan: $(Q)/3_3_place_gp.checked
 -include flow/checks.mk
 -include flow/signoff.mk
 -include flow/handoff.mk
+-include flow/budget_round.mk

@@ -37,10 +37,10 @@ define write_netlist
 	    || { tail -n 20 $(@D)/write_$*.log; rm -f $@; exit 1; }; fi
 endef
 
-$(CHECKS)/ilv_quadrant/%.v: FORCE
+$(CHECKS)/ilv_quadrant/%.v: STALE_CHECK
 	$(call write_netlist,$(Q)/$*.odb)
 
-$(CHECKS)/jerboa_ilv/%.v: FORCE
+$(CHECKS)/jerboa_ilv/%.v: STALE_CHECK
 	$(call write_netlist,$(T)/$*.odb)
 
 QUADRANT_NETLIST := $(CHECKS)/ilv_quadrant/$(CHECK_STAGE).v

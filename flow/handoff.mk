@@ -52,21 +52,21 @@ QUADRANT_VIEWS := $(HQ)/ilv_quadrant.gds $(HQ)/ilv_quadrant.lef $(HQ)/ilv_quadra
     $(HQ)/ilv_quadrant_slow.spef $(HQ)/ilv_quadrant_fast.spef \
     $(HQ)/ilv_quadrant_func.sdc $(HQ)/ilv_quadrant_shift.sdc
 
-$(HQ)/ilv_quadrant.gds: FORCE
+$(HQ)/ilv_quadrant.gds: STALE_CHECK
 	$(call stamped_copy,$(QUADRANT_FINAL).gds)
 
-$(HQ)/ilv_quadrant.v: FORCE
+$(HQ)/ilv_quadrant.v: STALE_CHECK
 	$(call stamped_copy,$(QUADRANT_FINAL).v,//,)
 
 # The kit's extraction rules hold one corner, so both files carry the same
 # extraction, which each corner's Liberty scales.
-$(HQ)/ilv_quadrant_slow.spef $(HQ)/ilv_quadrant_fast.spef: FORCE
+$(HQ)/ilv_quadrant_slow.spef $(HQ)/ilv_quadrant_fast.spef: STALE_CHECK
 	$(call stamped_copy,$(QUADRANT_FINAL).spef)
 
-$(HQ)/ilv_quadrant.lef: FORCE
+$(HQ)/ilv_quadrant.lef: STALE_CHECK
 	$(call stamped_copy,$(QV)/ilv_quadrant.lef,#,,flow/views.tcl)
 
-$(HQ)/ilv_quadrant_%.lib: FORCE
+$(HQ)/ilv_quadrant_%.lib: STALE_CHECK
 	$(call stamped_copy,$(QV)/ilv_quadrant_$*.lib,/*,*/,flow/views.tcl)
 
 # ----------------------------------------------------------------------------
@@ -79,17 +79,17 @@ TOP_VIEWS := $(HT)/jerboa_ilv.gds $(HT)/jerboa_ilv_alone.gds $(HT)/jerboa_ilv.le
     $(HT)/jerboa_ilv_func.sdc $(HT)/jerboa_ilv_shift.sdc
 
 # The top's stream holds the four quadrant layouts
-$(HT)/jerboa_ilv.gds: FORCE
+$(HT)/jerboa_ilv.gds: STALE_CHECK
 	$(call stamped_copy,$(TOP_FINAL).gds)
 
 $(HT)/jerboa_ilv_alone.gds: $(HT)/jerboa_ilv.gds scripts/top_alone_gds.py
 	$(call run,klayout -zz -rd in_file=$< -rd out_file=$@ -rd block=ilv_quadrant \
 	    -r scripts/top_alone_gds.py,$(HT)/alone_gds.log)
 
-$(HT)/jerboa_ilv.v: FORCE
+$(HT)/jerboa_ilv.v: STALE_CHECK
 	$(call stamped_copy,$(TOP_FINAL).v,//,)
 
-$(HT)/jerboa_ilv_slow.spef $(HT)/jerboa_ilv_fast.spef: FORCE
+$(HT)/jerboa_ilv_slow.spef $(HT)/jerboa_ilv_fast.spef: STALE_CHECK
 	$(call stamped_copy,$(TOP_FINAL).spef)
 
 # Liberty and LEF of the top, from the quadrant's view of the same corner.
@@ -113,7 +113,7 @@ $(HT)/raw/views.sdc: constraints/jerboa_ilv_func.sdc
 
 # $(1) kit corner, $(2) view corner
 define top_view_rule
-$(HT)/raw/jerboa_ilv_$(2).lib: $(HT)/raw/views.sdc flow/views.tcl FORCE
+$(HT)/raw/jerboa_ilv_$(2).lib: $(HT)/raw/views.sdc flow/views.tcl STALE_CHECK
 	$$(call need,$(TOP_FINAL).odb $(TOP_FINAL).spef $(QV)/ilv_quadrant_$(2).lib)
 	$$(file > $(HT)/raw/views_$(2).tcl,$$(call top_views_tcl,$(1),$(2)))
 	@if ! $$(call stale,$(TOP_FINAL).odb $(TOP_FINAL).spef $(QV)/ilv_quadrant_$(2).lib \
@@ -152,12 +152,12 @@ define handoff_sdc_run
     || { tail -n 20 $(@:.sdc=_sdc.log); rm -f $@; exit 1; }; fi
 endef
 
-$(HQ)/ilv_quadrant_%.sdc: constraints/signoff/ilv_quadrant_%.sdc scripts/handoff_sdc.tcl FORCE
+$(HQ)/ilv_quadrant_%.sdc: constraints/signoff/ilv_quadrant_%.sdc scripts/handoff_sdc.tcl STALE_CHECK
 	$(call need,$(QUADRANT_FINAL).v $(QUADRANT_FINAL).spef)
 	@mkdir -p $(@D)
 	$(call handoff_sdc_run,ilv_quadrant,$(QUADRANT_FINAL).v,$(QUADRANT_FINAL).spef,)
 
-$(HT)/jerboa_ilv_%.sdc: constraints/jerboa_ilv_%.sdc scripts/handoff_sdc.tcl FORCE
+$(HT)/jerboa_ilv_%.sdc: constraints/jerboa_ilv_%.sdc scripts/handoff_sdc.tcl STALE_CHECK
 	$(call need,$(TOP_FINAL).v $(TOP_FINAL).spef $(QV)/ilv_quadrant_slow.lib $(QV)/ilv_quadrant_fast.lib)
 	@mkdir -p $(@D)
 	$(call handoff_sdc_run,jerboa_ilv,$(TOP_FINAL).v,$(TOP_FINAL).spef,\
@@ -220,7 +220,7 @@ budget-set: $(HANDOFF)/budgets/budgets.toml
 
 PIN_ORDERS := $(foreach owner,lanes harq command,$(HANDOFF)/pins/$(owner).csv)
 
-$(PIN_ORDERS) &: scripts/pin_orders.tcl constraints/jerboa_ilv_func.sdc FORCE
+$(PIN_ORDERS) &: scripts/pin_orders.tcl constraints/jerboa_ilv_func.sdc STALE_CHECK
 	$(call need,$(TOP_FINAL).odb)
 	@if ! { $(foreach file,$(PIN_ORDERS),test $(file) -nt $(TOP_FINAL).odb && test $(file) -nt scripts/pin_orders.tcl &&) true; }; then \
 	    TOP_DB=$(TOP_FINAL).odb SDC=constraints/jerboa_ilv_func.sdc PIN_DIR=$(HANDOFF)/pins \
