@@ -15,17 +15,17 @@ ilv_quadrant,timed_endpoints,27600
 ilv_quadrant,wire_length_um,339682
 jerboa_ilv,bench_halfiter_cycles,428
 jerboa_ilv,bench_recursion_units,16
-jerboa_ilv,cell_area_um2,4460.12
+jerboa_ilv,cell_area_um2,4494.75
 jerboa_ilv,core_area_um2,95617
 jerboa_ilv,die_area_um2,95917.1
 jerboa_ilv,excepted_endpoints,1371
 jerboa_ilv,exceptions,15
 jerboa_ilv,halfiter_fill_cycles,44
-jerboa_ilv,hold_slack_ns,0.00322
+jerboa_ilv,hold_slack_ns,0.003435
 jerboa_ilv,max_delays_ns,0.888
 jerboa_ilv,period_ns,0.888
-jerboa_ilv,power_mw,306.927
-jerboa_ilv,setup_slack_ns,0.0045
+jerboa_ilv,power_mw,307.028
+jerboa_ilv,setup_slack_ns,0.004791
 jerboa_ilv,synth_cells,24993
 jerboa_ilv,timed_endpoints,27197
-jerboa_ilv,wire_length_um,626607
+jerboa_ilv,wire_length_um,626825
