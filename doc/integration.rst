@@ -16,11 +16,13 @@ power grid are specified in the Jerboa-ILV specification.
 The figures below come from the runs named beside them in the Jerboa-ILV run
 table. Run 43 rebuilt both levels from an empty build folder with ``make``:
 its quadrant repeats runs 37 and 42, and its top has three more VSS straps
-over each quadrant; both are signed off. The hand-off views under
-``views/``, the budget set and the pin files are those of run 43. Tables
-that name an earlier run (the flat clock figures of section 4, the file
-sizes of run 42) were not measured again on run 43. A figure that names a run is that run's
-and changes when the level is built again.
+over each quadrant. Run 44 signed off run 43's quadrant layout again with the
+budget set of section 5.2, and added the top's budget hold round (section
+5.2) to run 43's top; both levels of run 44 are signed off. The hand-off
+views under ``views/``, the budget set and the pin files are those of run 44.
+Tables that name an earlier run (the flat clock figures of section 4) were not
+measured again on run 44. A figure that names a run is that run's and changes
+when the level is built again.
 
 1. Hand-off views
 =================
@@ -80,16 +82,16 @@ run 25, whose SDC made it false. Generated from the constraints of run 25,
 the hand-off SDC agrees within 0.5 ps, so the check passes again after the
 top's next sign-off run.
 
-The built files of the final databases of run 42 have the sizes listed
+The built files of the final databases of run 44 have the sizes listed
 below. The GDS, SPEF and netlists are built, not committed.
 
 =========================  ============  =========================  ============
 Quadrant file              Size          Top file                   Size
 =========================  ============  =========================  ============
-``ilv_quadrant.gds``       75.5 MB       ``jerboa_ilv.gds``         193.6 MB
-                                         ``jerboa_ilv_alone.gds``   118.7 MB
-``ilv_quadrant.v``         8.0 MB        ``jerboa_ilv.v``           7.0 MB
-``ilv_quadrant_*.spef``    77.6 MB each  ``jerboa_ilv_*.spef``      90.0 MB each
+``ilv_quadrant.gds``       75.5 MB       ``jerboa_ilv.gds``         194.0 MB
+                                         ``jerboa_ilv_alone.gds``   119.1 MB
+``ilv_quadrant.v``         8.0 MB        ``jerboa_ilv.v``           7.1 MB
+``ilv_quadrant_*.spef``    77.6 MB each  ``jerboa_ilv_*.spef``      90.3 MB each
 ``ilv_quadrant.lef``       0.18 MB       ``jerboa_ilv.lef``         0.39 MB
 ``ilv_quadrant_*.lib``     0.88 MB each  ``jerboa_ilv_*.lib``       1.92 MB each
 =========================  ============  =========================  ============
@@ -142,8 +144,8 @@ scripts/pin_orders.tcl, with the position of each pin's centre, its layer, its
 width along the edge, its depth into the die and its order along the edge
 (from the west end on the north and south edges, from the south end on the
 west and east edges). Each row also names the clock and the budget of the
-chip's side (section 5.1). The tables below summarize the files of run 42's final
-database (``make pin-orders``), which equal those of run 39's routed one. ``make check-pins`` holds the files to the edges of the
+chip's side (section 5.1). The tables below summarize the files of run 44's final
+database (``make pin-orders``), which equal those of runs 39 to 43. ``make check-pins`` holds the files to the edges of the
 requirements and to the database.
 
 3.1 Decoder cores
@@ -315,69 +317,91 @@ its chain, with a load of 10 fF.
 -----------------------
 
 The quadrant is timed alone with one set of port delays for all four
-placements, one for each group of its SDC: lane inputs (``lane_wr_*``) and lane
-outputs (``lane_rd_*``) on the outer edge, and the spine inputs and outputs on
-the edge that faces the spine. A budget is the port delay of the quadrant's
-SDC, counted from the mean ``clk`` arrival at that quadrant's registers.
-``make budget-set`` derives the set from the flat timing of both levels with
-the hand-off netlists and parasitics (scripts/budget_set.tcl, setup at SS and
-hold at FF, in both modes). For every boundary bit of every placement it takes
-the range of budgets that both sides meet, so that the top's part and the
-quadrant's part of each path fit the period less the uncertainty, and each
-group's range is the intersection over its bits and the four placements. The
-budget is the middle of that range, which leaves the two sides equal margins.
-The set is written to views/budgets/budgets.toml with the mean arrivals that it
-assumes, and the range of every bus to views/budgets/budgets_ports.csv.
+placements: the budget set of its sign-off constraints,
+constraints/signoff/ilv_quadrant_func.sdc and ilv_quadrant_shift.sdc, whose
+stand-alone form is the hand-off SDC. A budget is a port delay, counted from
+the mean ``clk`` arrival at that quadrant's registers, each register taken
+midway between its early and late arrival. An input budget is the latest
+arrival that the quadrant accepts and the earliest that it holds against; an
+output budget is the part of the cycle left to the top after the quadrant's
+output, less the 27 ps of setup uncertainty, and for hold the quadrant holds
+its output until its mean arrival plus the 8 ps of hold uncertainty less the
+minimum delay. The set is that of section 7 of the Jerboa-ILV specification.
 
-The budgets counted from the mean arrival assume the arrivals listed below
-(``make views`` on the final databases of run 42).
+``make budget-set`` (part of ``make views``) checks the set against the flat
+timing of both levels on the hand-off netlists and parasitics
+(scripts/budget_set.tcl, setup at SS and hold at FF, in both modes). For every
+boundary bit of every placement it takes the range of budgets that both sides
+meet, so that the top's part and the quadrant's part of each path fit the
+period less the uncertainty; a bus's range is the intersection over its bits
+and the four placements. views/budgets/budgets.toml lists each bus's budget
+with its range and the mean arrivals that it assumes, and
+views/budgets/budgets_ports.csv the same rows with both margins. The project's
+flat timing check (``make check-flat-timing``) fails on any port path of any
+copy over its budget on either side.
+
+The mean arrivals of run 44 (``make views`` on its final databases) are
+listed below.
 
 ==================================  ========  ========
 Mean ``clk`` arrival                SS        FF
 ==================================  ========  ========
-registers of each quadrant          608.9 to  360.9 to
-                                    622.5 ps  373.3 ps
-registers of the top                593.6 ps  347.3 ps
+registers of each quadrant          573.5 to  340.0 to
+                                    587.4 ps  352.8 ps
+registers of the top                558.7 ps  327.2 ps
 ==================================  ========  ========
 
-The set of the same runs is listed below. The low end of a setup range is
-what the top needs and the high end what the quadrant allows. For hold it is
-the other way round. A negative margin means that no single budget of the
-group holds on both sides.
+The set of run 44 is listed below as scripts/budget_set.py writes it
+(build/views/budgets/table.rst), each budget with the quadrant's and the
+top's margin in ps (quadrant/top). All 138 budgets lie inside their ranges;
+the least margin is 3.8 ps, on the quadrant's side of ``scan_out`` hold.
+``reset_n`` is held constant in the shift mode.
 
-=====  =============  =====  ================  =================  ===========  ===========
-Mode   Group          Check  Low end (ps)      High end (ps)      Budget (ps)  Margin (ps)
-=====  =============  =====  ================  =================  ===========  ===========
-func   lane inputs    hold   -57.6 (quadrant)  -41.4 (top)        -49          7.6
-func   lane inputs    setup  392.1 (top)       550.8 (quadrant)   471          78.9
-func   lane outputs   hold   13.8 (quadrant)   54.7 (top)         34           20.2
-func   lane outputs   setup  415.1 (top)       689.3 (quadrant)   552          136.9
-func   spine inputs   hold   -59.0 (quadrant)  -24.3 (top)        -42          17.0
-func   spine inputs   setup  514.6 (top)       407.2 (quadrant)   461          -53.8
-func   spine outputs  hold   12.2 (quadrant)   2.3 (top)          7            -5.2
-func   spine outputs  setup  586.3 (top)       630.8 (quadrant)   609          21.8
-shift  lane inputs    hold   -57.6 (quadrant)  -40.8 (top)        -49          8.2
-shift  lane inputs    setup  4037.4 (top)      9662.8 (quadrant)  6850         2812.6
-shift  lane outputs   hold   13.8 (quadrant)   59.4 (top)         37           22.4
-shift  lane outputs   setup  4073.6 (top)      9801.3 (quadrant)  6937         2863.4
-shift  spine inputs   hold   -59.0 (quadrant)  -24.3 (top)        -42          17.0
-shift  spine inputs   setup  435.9 (top)       9519.2 (quadrant)  4978         4541.2
-shift  spine outputs  hold   12.2 (quadrant)   2.3 (top)          7            -5.2
-shift  spine outputs  setup  586.3 (top)       9742.8 (quadrant)  5165         4577.8
-=====  =============  =====  ================  =================  ===========  ===========
+===============  ====  ===================  ==================  ======================  =================
+Bus              Dir.  func setup (ps)      func hold (ps)      shift setup (ps)        shift hold (ps)
+===============  ====  ===================  ==================  ======================  =================
+lane_wr_data     inp   500 (+87.9/+71.5)    -30 (+5.5/+9.9)     4300 (+5399.9/+226.1)   -30 (+5.5/+10.5)
+lane_wr_valid    inp   500 (+121.6/+71.5)   -30 (+10.7/+9.7)    4300 (+5433.6/+226.1)   -30 (+10.7/+10.3)
+pass_base        inp   470 (+98.4/+98.5)    -30 (+34.9/+52.1)   4300 (+5380.4/+3928.5)  -30 (+34.9/+52.1)
+pass_dil_s       inp   470 (+36.6/+74.9)    -30 (+46.0/+69.6)   4300 (+5318.5/+3904.9)  -30 (+46.0/+69.6)
+pass_kind        inp   470 (+94.5/+156.7)   -30 (+34.2/+54.8)   4300 (+5376.5/+3986.7)  -30 (+34.2/+54.8)
+pass_lanes       inp   470 (+53.1/+135.0)   -30 (+45.6/+54.3)   4300 (+5335.1/+3965.0)  -30 (+45.6/+54.3)
+pass_latency     inp   470 (+123.3/+91.7)   -30 (+34.5/+54.7)   4300 (+5405.3/+3921.7)  -30 (+34.5/+54.7)
+pass_mode        inp   430 (+24.8/+83.6)    -30 (+24.5/+53.7)   4300 (+5266.8/+3953.6)  -30 (+24.5/+53.7)
+pass_order       inp   430 (+50.9/+107.8)   -30 (+41.6/+50.1)   4300 (+5292.9/+3977.8)  -30 (+41.6/+50.1)
+pass_rec_lane    inp   470 (+108.0/+106.1)  -30 (+45.0/+56.1)   4300 (+5390.0/+3936.1)  -30 (+45.0/+56.1)
+pass_rec_period  inp   470 (+92.3/+64.8)    -30 (+38.6/+50.1)   4300 (+5374.3/+3894.8)  -30 (+38.6/+50.1)
+pass_rec_start   inp   470 (+117.4/+50.7)   -30 (+32.8/+52.9)   4300 (+5399.4/+3880.7)  -30 (+32.8/+52.9)
+pass_rec_step    inp   470 (+106.7/+72.8)   -30 (+36.0/+55.4)   4300 (+5388.7/+3902.8)  -30 (+36.0/+55.4)
+pass_rec_step2   inp   470 (+110.0/+38.9)   -30 (+32.9/+56.0)   4300 (+5392.0/+3868.8)  -30 (+32.9/+56.0)
+pass_start       inp   430 (+47.2/+106.0)   -30 (+24.2/+60.8)   4300 (+5289.2/+3976.0)  -30 (+24.2/+60.8)
+pass_window      inp   430 (+13.8/+14.5)    -30 (+34.6/+62.7)   4300 (+5255.8/+3884.5)  -30 (+34.6/+62.7)
+rd_from_top      inp   470 (+75.1/+209.3)   -30 (+7.6/+26.1)    4300 (+5357.1/+4039.3)  -30 (+7.6/+26.1)
+reset_n          inp   556 (+4.2/+4.7)      -30 (+14.1/+116.2)  -                       -
+scan_in          inp   470 (+99.0/+163.7)   -30 (+21.7/+27.5)   4300 (+5381.0/+3993.7)  -30 (+21.7/+27.5)
+set_bank         inp   470 (+89.5/+221.9)   -30 (+18.5/+29.9)   4300 (+5371.5/+4051.9)  -30 (+18.5/+29.9)
+set_bank_active  inp   470 (+112.7/+240.6)  -30 (+15.2/+26.6)   4300 (+5394.7/+4070.6)  -30 (+15.2/+26.6)
+set_flag         inp   470 (+83.4/+136.6)   -30 (+38.2/+75.5)   4300 (+5365.4/+3966.7)  -30 (+38.2/+75.5)
+set_lane         inp   470 (+90.5/+227.8)   -30 (+16.5/+31.4)   4300 (+5372.5/+4057.8)  -30 (+16.5/+31.4)
+step_entry       inp   430 (+26.0/+144.5)   -30 (+74.7/+51.2)   4300 (+5268.0/+4014.5)  -30 (+74.7/+51.2)
+step_entry_data  inp   470 (+29.1/+10.1)    -30 (+59.5/+59.1)   4300 (+5311.1/+3840.2)  -30 (+59.5/+59.1)
+step_issue       inp   430 (+55.2/+74.4)    -30 (+64.9/+82.0)   4300 (+5297.2/+3944.4)  -30 (+64.9/+82.0)
+wr_from_top      inp   470 (+74.0/+217.3)   -30 (+9.5/+28.0)    4300 (+5356.0/+4047.3)  -30 (+9.5/+28.0)
+lane_rd_data     out   420 (+231.9/+41.0)   10 (+18.2/+23.3)    4300 (+5463.9/+262.6)   10 (+18.2/+27.9)
+lane_rd_valid    out   420 (+251.5/+45.1)   10 (+25.6/+23.3)    4300 (+5483.5/+266.6)   10 (+25.6/+28.0)
+rd_to_top        out   580 (+29.5/+26.6)    -6 (+7.5/+35.2)     4300 (+5421.5/+3746.7)  -6 (+7.5/+35.2)
+row_collision    out   580 (+14.0/+327.9)   -6 (+9.4/+7.7)      4300 (+5406.0/+4047.9)  -6 (+9.4/+7.7)
+scan_out         out   580 (+61.3/+444.5)   -6 (+3.8/+6.8)      4300 (+5453.3/+4164.5)  -6 (+3.8/+6.8)
+tag_bank         out   580 (+39.2/+391.9)   -6 (+10.6/+5.3)     4300 (+5431.2/+4111.9)  -6 (+10.6/+5.3)
+tag_valid        out   580 (+45.9/+416.9)   -6 (+7.4/+6.7)      4300 (+5437.9/+4136.9)  -6 (+7.4/+6.7)
+wr_to_top        out   580 (+41.4/+62.7)    -6 (+7.1/+36.6)     4300 (+5433.4/+3782.7)  -6 (+7.1/+36.6)
+===============  ====  ===================  ==================  ======================  =================
 
-Three groups have no budget that both sides meet. The spine inputs miss
-setup by 53.8 ps in the functional mode, between the top's need on
-``reset_n`` of ``u_quad_ne`` and the quadrant's allowance on
-``pass_window[2]`` of ``u_quad_se``. Taken bus by bus
-(views/budgets/budgets_ports.csv), every input bus fits, so the miss comes
-from one budget serving every spine input. The spine outputs miss hold by
-5.2 ps in both modes, on ``scan_out`` (the quadrant side needs 12.2 ps, the
-top side allows 2.3 ps) and ``tag_bank``. The quadrant's
-SDC still carries the budgets of section 7 of the Jerboa-ILV specification
-(400, 570 and 695 ps). A set that holds for every port path of every copy
-needs budgets by bus on the spine edge and a closed quadrant under them,
-which is open (section 10).
+The top meets its side of the spine outputs' hold budget through its last ECO
+round (flow/eco_budget_hold.tcl), which pads the paths from those outputs to
+the budget, since the top's own repair sees only the quadrant's timing model.
+A top that is built again on a changed quadrant needs that round, or its own
+way of meeting the budget, to keep the set.
 
 6. Power
 ========
@@ -398,9 +422,9 @@ power with its SRAMs at the requirements' figures: 64.3 mW, of which 21.3 mW
 in its cells and 43.0 mW in its SRAMs, at its M5 supply pins.
 
 ===================================  ==================  ======================
-Figure                               Quadrant (run 43)   Top (run 43)        
+Figure                               Quadrant (run 44)   Top (run 44)        
 ===================================  ==================  ======================
-power, each level's own run          182.0 mW            306.9 mW, four
+power, each level's own run          182.0 mW            307.0 mW, four
                                                          quadrants included
 power drawn for a quadrant at the    64.3 mW             4 x 64.3 mW
 top
@@ -411,7 +435,7 @@ static drop, VSS                     0.46%               1.20% (8.37 mV)
 The drops of the two levels add, and the requirements allow 2.5% per rail
 for both together, of which the specification gives the quadrant 1.0% and
 the top 1.5%. The sums are 2.03% on VDD and 1.66% on VSS (``make
-check-drop`` on the sign-off runs of run 43, runs/drop_sum.txt). Over each
+check-drop`` on the sign-off runs of run 44, runs/drop_sum.txt). Over each
 quadrant, the top's M8 carries three more VSS straps near the midline of the
 quadrant's supply pins (Jerboa-ILV specification, section 8.4); they take
 twelve more M6 tracks near each quadrant's middle.
@@ -480,19 +504,19 @@ of section 6; the first pass's estimate was 3.16 W at TT (runs 17 and 25).
 10. Open items
 ==============
 
-Both levels are signed off on run 43: the quadrant's and the top's sign-off
+Both levels are signed off on run 44: the quadrant's and the top's sign-off
 runs gave SIGNOFF PASS (runs/ilv_quadrant_signoff.txt,
-runs/jerboa_ilv_signoff.txt). The items below are open; the project's
-pending list holds each with its cause.
+runs/jerboa_ilv_signoff.txt), and the project's own checks pass on them,
+flat timing and the budget set included (runs/own_checks.txt). The project's
+pending list is empty. The items below are open.
 
 =================================================  ===================================  ========
 Item                                               Figure                               Run
 =================================================  ===================================  ========
-budget set                                         3 groups without a budget that both  43
-                                                   sides meet (section 5.2)
-flat timing and skew across both levels            see signoff/pending                  43
-release 1.0                                        not made: signoff/pending is not     43
-                                                   empty
+release 1.0                                        not made: ``make signoff`` on a      44
+                                                   clean checkout has not been run
+top VDD drop                                       1.47% against 1.5%, 0.03 points      44
+                                                   of margin
 =================================================  ===================================  ========
 
 The timing, power and drop figures rest on the SRAMs' typical-only views and

@@ -321,33 +321,56 @@ side against its SDC, while nothing in the top's flow sees the budget. Setup
 is taken at SS and hold at FF. A minimum delay below zero asks the quadrant to
 hold against a top that delivers before the quadrant's mean clock arrival.
 
-The table lists, for each port group, the worst figure of the top's side over
-the four placements in those runs and the budget set from it.
+The budget set that the quadrant is signed off with, and that goes to the
+chip integrator, is that of the constraints constraints/signoff/ilv_quadrant_func.sdc
+and ilv_quadrant_shift.sdc. It was set by bus from the flat timing of run 43
+(both levels routed, extracted parasitics, every boundary bit of all four
+placements): for each bus, the range of budgets that both sides meet, and a
+budget inside it. The table lists it.
 
-==============  =====  ======================  ===========  ======================  ===========
-Port group      Delay  Top, setup at SS (ps)   Maximum      Top, hold at FF (ps)    Minimum
-==============  =====  ======================  ===========  ======================  ===========
-lane inputs     in     arrives by 476          500 ps       arrives from -19        -30 ps
-lane outputs    out    needs by 483            420 ps       needs until -34         10 ps
-spine inputs    in     arrives by 428          470 ps       arrives from -17        -30 ps
-reset_n         in     arrives by 517 (1)      560 ps       arrives from 214        -30 ps
-spine outputs   out    needs by 360            600 ps       needs until 13          -15 ps
-scan shift      both   4,000 + 300 of wire     4.3 ns       not judged              0 ps
-==============  =====  ======================  ===========  ======================  ===========
+=====================================  =====  ============  ============
+Ports                                  Delay  Maximum       Minimum
+=====================================  =====  ============  ============
+lane inputs (``lane_wr_*``)            in     500 ps        -30 ps
+lane outputs (``lane_rd_*``)           out    420 ps        10 ps
+pass controls (``pass_window``,        in     430 ps        -30 ps
+``pass_mode``, ``pass_start``,
+``pass_order``, ``step_entry``,
+``step_issue``)
+other spine inputs                     in     470 ps        -30 ps
+``reset_n``                            in     556 ps        -30 ps
+spine outputs                          out    580 ps        -6 ps
+every port, scan shift mode            both   4.3 ns        as above
+=====================================  =====  ============  ============
 
-(1) The reset's figure is that of the top built on the global-route views of
-the quadrant of run 29 (run 30), on estimated wires; run 25 read 596 ps when
-the main reset also fanned out to every register of the top. At 620 ps the
-quadrant of run 29 missed setup by 26.6 ps on its reset tree, which takes
-221 ps from the pin to the farthest unit's reset copy, so the budget was
-moved to 560 ps, between the two sides.
+The quadrant flow is built with the implementation constraints
+constraints/ilv_quadrant_func.sdc and ilv_quadrant_shift.sdc, which carry the
+earlier set: 470 ps on the pass controls, 560 ps on the reset, 600 and -15 ps
+on the spine outputs, and minimum delays of 0 in shift. Each budget that
+changed is tighter there on the quadrant's side, except the shift mode's
+minimum delays, whose hold repair ran on the functional mode's budgets with
+the shift enable held high (flow/eco.tcl).
+
+Run 43's flat timing showed why the set changed (runs/records/closure_pass.rst,
+section "Budget set by bus"). The pass controls reach units across the whole
+quadrant, and the quadrant allowed no more than 443.9 ps on ``pass_window[2]``
+once its registers' clock came through the top's tree: the derate of 5% on
+that longer path counts against the quadrant, so it took 26.1 ps more than the
+470 ps budget left it. The spine outputs ``scan_out`` and ``tag_bank`` missed
+hold on both sides at once: the quadrant held ``scan_out[0]`` only to a
+budget of -9.8 ps, while the top needed data up to 19 ps later than -15 ps
+allowed. The top's last ECO round (flow/eco_budget_hold.tcl) now pads its
+paths from the spine outputs to the budget, since nothing else in the top's
+flow sees it.
 
 An input budget is the latest arrival that the quadrant accepts, and an
 output budget the part of the cycle left to the top after the quadrant's
 output, less the 27 ps of setup uncertainty. For outputs the minimum delay is
-the top's own hold requirement at the pin. The scan ports' figures changed
-with the pipeline registers of the top (section 11.3), and the reset's with its
-local copies, so both are judged again on the rebuilt levels.
+the top's own hold requirement at the pin: the quadrant holds its output until
+its mean clock arrival plus the 8 ps of hold uncertainty less that delay, and
+the top needs it no longer. The budget set with the measured range of every
+bus is views/budgets/budgets.toml, and its table is in section 5.2 of the
+Jerboa-ILV integration notes.
 
 8. Floorplan
 ============

@@ -73,7 +73,15 @@ No.  Commit       Level, stage     WNS ps   TNS ps    Hold ps   Overfl.  DRC    
 43   8d98938      quadrant, final  +0.4     0.0       +6.2      0        0         60.6%  10,341     closure_pass.rst
 43   8d98938      top, GRT         -15.0    -16.8     -5.1      0        not run   79.0%  75,774     closure_pass.rst
 43   8d98938      top, final       +4.5     0.0       +3.5      0        0         79.0%  75,785     closure_pass.rst
+44   cef2637 (3)  quadrant, final  +6.5     0.0       +6.2      0        0         60.6%  10,341     closure_pass.rst
+44   6d07841      top, final       +4.8     0.0       +3.4      0        0         79.0%  75,820     closure_pass.rst
 ===  ===========  ===============  =======  ========  ========  =======  ========  =====  =========  =====================
+
+(3) Run 44's quadrant is the layout of run 43, whose flow inputs the commit
+leaves unchanged, signed off with the budget set of constraints/signoff/
+(figures of the sign-off command). Run 44's top is run 43's first ECO round, finished,
+then the budget hold round of flow/budget_round.mk at ten threads (flow
+report figures).
 
 Runs 26 to 37 are those of runs/records/closure_pass.rst, with the thread
 count that each was run at: run 26 at eight threads, run 27 at eight and

@@ -378,3 +378,108 @@ The sign-off's ir check, run alone on the routed database of run 43
 (``--only ir -D stage=6_final``; the ECO round does not touch the grid),
 read VSS 1.1951% (8.37 mV, at the same point) and VDD 1.4686% (10.3 mV at
 ``u_quad_ne``), both within 1.5%.
+
+Budget set by bus and the top's budget hold round (run 44)
+----------------------------------------------------------
+
+Run 43's flat timing of both levels (``make check-flat-timing``) met setup and
+hold across the boundary, but the quadrant's port budgets did not hold on
+both sides. Counted from each copy's mean clock arrival, the quadrant side
+missed setup in func at SS by 26.1 ps at ``pass_window[2]`` of ``u_quad_se``
+(and 25.1 ps in ``u_quad_ne``, 5.3 ps at ``step_entry`` of ``u_quad_sw``), and
+both sides missed hold in func at FF at the spine outputs: the quadrant side
+by 5.2 ps at ``scan_out[0]`` and the top side by 4.1 ps at ``tag_bank[34]``.
+The budget set of ``make views`` showed no single budget for the spine inputs'
+setup and the spine outputs' hold.
+
+Two faults of the project's own scripts came out first. scripts/budget_set.tcl
+took each copy's mean clock arrival from the registers' late latency, while
+the flat timing check and the sign-off's port delays take it midway between
+early and late; at FF that moved every range by about 20 ps, and a budget set
+drawn from it would not have matched the check. Both now count from the
+midway mean (the ranges below are on that basis). And the flat timing check
+judged budgets in the functional mode only: it now reads the quadrant's
+sign-off SDC of each mode and judges the shift mode's budgets too.
+
+The ranges by bus (run 43, scripts/budget_set.tcl at SS and FF, every bit of
+all four copies) gave the cause of each miss:
+
+- setup, spine inputs: every bus had a range, but no one budget covered all
+  of them. ``pass_window`` allowed 416.8 to 443.9 ps and ``step_entry_data``
+  needed 460.1 to 499.1 ps. The pass controls reach units over the whole
+  quadrant, and the derate of 5% on a copy's clock path through the top's
+  tree counts against the quadrant there; the quadrant alone, whose clock has
+  no such path, met 470 ps;
+- setup, spine outputs: ``row_collision`` allowed no more than 593.5 ps
+  against the 600 ps of the implementation constraints;
+- hold, spine outputs: ``scan_out`` had no range (the quadrant needed at least
+  -9.8 ps and the top allowed at most -18.9 ps), nor ``tag_bank`` (-16.6 and
+  -19.1 ps); ``tag_valid``, ``rd_to_top`` and ``wr_to_top`` needed at least
+  -13.5 ps, more than the -15 ps budget.
+
+The fix has two parts.
+
+1. The quadrant is signed off with its own budget set by bus
+   (constraints/signoff/ilv_quadrant_func.sdc and ilv_quadrant_shift.sdc, plan
+   section 7): 430 ps on the pass controls (``pass_window``, ``pass_mode``,
+   ``pass_start``, ``pass_order``, ``step_entry``, ``step_issue``), 470 ps on
+   the other spine inputs, 556 ps on ``reset_n``, 580 and -6 ps on the spine
+   outputs, and in shift the functional mode's minimum delays. The quadrant
+   flow keeps the implementation constraints, whose budgets that changed are
+   each tighter on the quadrant's side, so run 43's quadrant layout stands;
+   the sign-off command was run on it again with the new set (run 44:
+   SIGNOFF PASS, 30 passed, setup +6.5 ps, hold +6.2 ps,
+   runs/ilv_quadrant_signoff.txt). Flat timing of run 43's top with that set
+   passed every quadrant-side budget in both modes (worst margin 3.8 ps at
+   ``scan_out[0]`` of ``u_quad_sw``, 4.2 ps at ``reset_n`` of ``u_quad_se``) and
+   every setup budget, and missed the top's side of the spine outputs' hold by
+   up to 13.1 ps (``tag_bank[34]`` of ``u_quad_se``).
+2. The top's flow never sees a quadrant budget: its hold repair holds each
+   whole path through the quadrant's timing model. A last ECO round on the
+   finished top (flow/eco_budget_hold.tcl, run by flow/budget_round.mk)
+   computes each copy's mean clock arrival at FF (its ``clk`` pin midway
+   between early and late, plus the quadrant's own mean latency of
+   142.94 ps from scripts/quadrant_clock.tcl; the flat timing of run 43 read
+   144.0 ps), and for each spine output the latest time at which the top may
+   still need the data, 4 ps inside the budget. Each capture register whose
+   path needs the data later gets a hold uncertainty at its clock pin such
+   that repair to zero slack leaves the requirement at that time.
+
+The first try of the round gave the uncertainty to every capture register
+whose quadrant output arrived after that time (1,344 registers, up to
+68.8 ps): hold repair then found 1,398 endpoints, most of them other paths
+into those registers that needed no delay, and the round was stopped. The
+round now gives it only where the path's own requirement is too late:
+153 registers (``scan_out`` 29 paths, up to 19.8 ps; ``tag_bank`` 119 paths,
+up to 18.6 ps; ``row_collision`` 3 and ``tag_valid`` 2 paths), 272 endpoints,
+475 hold buffers, 770 nets routed again with no marker left, in 2,754 s at ten
+threads. The top's flow report read setup +4.8 ps at SS and hold +3.4 ps at
+FF (runs/jerboa_ilv_eco.txt).
+
+The budget set of run 44 (``make views``, views/budgets/budgets.toml) then has
+138 budgets by bus, mode and check, every one inside the range that both sides
+meet on every bit of every copy; the least margin is 3.8 ps (the quadrant's
+side of ``scan_out`` hold), then 4.2 ps (``reset_n`` setup) and 5.3 ps (the
+top's side of ``tag_bank`` hold).
+
+A fault of the make rules came out on the way: the views and the checks'
+netlists named the target ``FORCE`` so that their recipes would decide by
+themselves whether they are stale, but under ``.SECONDARY:`` a missing
+prerequisite remakes nothing, so a view that existed was never written again
+from a newer database. Those rules now name the phony ``STALE_CHECK``.
+
+The sign-off command then passed both levels of run 44: the quadrant with
+30 items (setup +6.5 ps at SS, hold +6.2 ps at FF, runs/ilv_quadrant_signoff.txt)
+and the top with 31 (setup +4.79 ps at SS, hold +3.44 ps at FF, 307.03 mW,
+drop VDD 1.4686% and VSS 1.1951%, gate-level bench 24 of 24,
+runs/jerboa_ilv_signoff.txt). The project's own checks on those runs all pass
+(runs/own_checks.txt): flat timing of both levels meets setup (+4.8 ps at SS)
+and hold (+6.2 ps at FF) and every quadrant budget on both sides in both
+modes, the least margins 3.8 ps on the quadrant's side (``scan_out[0]``,
+hold) and 4.2 ps (``reset_n``, setup); the skew across both levels is 81.8 ps
+at SS and 72.5 ps at FF; the hand-off SDC agrees with the sign-off runs
+within 0.9 ps; the drop across both levels is 2.03% on VDD and 1.66% on VSS.
+The flat timing of run 43's top with the new set, before the budget hold
+round, is kept in runs/flat_timing_run43_top.txt: its shift mode, whose
+budgets the check had not judged before, failed there as the functional mode
+did.

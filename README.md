@@ -2,25 +2,30 @@
 
 Jerboa-ILV is the interleaver address and Benes permutation fabric of one decoder cluster in a 5G base-station decoder, built in ASAP7 for a 1.125 GHz clock. It joins 32 message banks to the 32 lanes of the decoder cores and moves one 16-bit word per lane per cycle in each direction, for LTE turbo, 802.16 CTC and channel deinterleave, NR LDPC and polar codes. The design is one hardened quadrant, `ilv_quadrant`, placed four times around a spine that holds the top level `jerboa_ilv`.
 
-![Routed top level, run 40](runs/jerboa_ilv_route.png)
+![Final top level, run 44](runs/jerboa_ilv_eco.png)
 
 ## Targets
 
 The targets of the requirements are listed below against the figures of
-run 43, which rebuilt both levels with `make` at ten threads from an empty
-build folder, the top with the grid of commit 8d98938 (three more VSS straps
-over each quadrant), and repeated the quadrant of runs 37 and 42. The
-figures are those of the sign-off runs of run 43
-(runs/ilv_quadrant_signoff.txt, runs/jerboa_ilv_signoff.txt);
-runs/index.rst names the commit and thread count of each run, and the records
-are in runs/records/closure_pass.rst. Every miss stands in signoff/pending.
+runs 43 and 44. Run 43 rebuilt both levels with `make` at ten threads from
+an empty build folder, the top with the grid of commit 8d98938 (three more
+VSS straps over each quadrant), and repeated the quadrant of runs 37 and 42.
+Run 44 signed off run 43's quadrant layout again with the budget set by bus
+(constraints/signoff/, commit cef2637) and ended the top with its budget hold
+round (flow/budget_round.mk, commit 6d07841). The figures are those of the
+sign-off runs of run 44 (runs/ilv_quadrant_signoff.txt,
+runs/jerboa_ilv_signoff.txt) and of the project's own checks on them
+(runs/own_checks.txt); runs/index.rst names the commit and thread count of
+each run, and the records are in runs/records/closure_pass.rst. signoff/pending
+is empty.
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| main clock `clk` at SS, 0.63 V, 100 C | 888 ps, 27 ps setup and 8 ps hold uncertainty | quadrant setup +0.49 ps, hold +6.2 ps; top setup +4.5 ps at SS, hold +3.22 ps at FF (sign-off runs, both modes, all corners) | 43 |
-| register port clock `reg_clk` | 250 MHz, asynchronous | the top's crossings pass | 43 |
-| port delays | lanes 355 ps, command and soft-bit bus 400 ps, register port 2.0 ns | in the SDC as specified; the quadrant's port budgets (plan, section 7) pass its sign-off run | 37 |
-| clock skew across both levels | 100 ps | 81.3 ps at SS and 72.1 ps at FF over the 26,602 `clk` registers of both levels (`make check-skew`, runs/own_checks.txt) | 43 |
+| main clock `clk` at SS, 0.63 V, 100 C | 888 ps, 27 ps setup and 8 ps hold uncertainty | quadrant setup +6.5 ps with the budget set (+0.49 ps under the implementation constraints, run 43), hold +6.2 ps; top setup +4.8 ps at SS, hold +3.44 ps at FF (sign-off runs, both modes, all corners); flat across both levels setup +4.8 ps at SS, hold +6.2 ps at FF (`make check-flat-timing`) | 44 |
+| register port clock `reg_clk` | 250 MHz, asynchronous | the top's crossings pass | 44 |
+| port delays | lanes 355 ps, command and soft-bit bus 400 ps, register port 2.0 ns | in the SDC as specified | 44 |
+| quadrant port budgets | one set for all four placements, met on both sides (requirement 5) | 138 budgets by bus, mode and check (plan, section 7); each inside the range that both sides meet on every bit of every copy, least margin 3.8 ps (views/budgets/budgets.toml); flat timing finds no port path over its budget on either side, func and shift | 44 |
+| clock skew across both levels | 100 ps | 81.8 ps at SS and 72.5 ps at FF over the 26,602 `clk` registers of both levels (`make check-skew`, runs/own_checks.txt) | 44 |
 | SLVT share | at most 28% of cells | 0% (LVT only) | runs/cell_counts.txt |
 | static IR drop | 1.0% in the quadrant, 1.5% at the top | quadrant 0.56% (3.94 mV); top VDD 1.47% (10.3 mV), VSS 1.20% (8.37 mV), each at the middle of a quadrant's supply pins; both levels 2.03% on VDD and 1.66% on VSS against 2.5% (`make check-drop`, runs/drop_sum.txt) | 43 |
 | quadrant utilization | 53% at the start | 53% at the floorplan (die 142.29 x 123.93 um, 17,634 um2 against the goal of 18,600), 60.6% final | 31, 37 |
@@ -50,33 +55,35 @@ The project needs Yosys, OpenROAD with the ASAP7 platform of its flow scripts, V
 
 ## Status
 
-`ilv_quadrant` is signed off: run 43 rebuilt it from an empty build folder
-and passed a whole run of the sign-off command (SIGNOFF PASS, 30 passed,
-runs/ilv_quadrant_signoff.txt) with setup +0.49 ps at SS and hold +6.2 ps at
-FF, the figures of runs 37 and 42.
+`ilv_quadrant` is signed off: run 43 rebuilt it from an empty build folder,
+and run 44 passed a whole run of the sign-off command on that layout with
+the budget set of constraints/signoff/ (SIGNOFF PASS, 30 passed,
+runs/ilv_quadrant_signoff.txt), setup +6.5 ps at SS and hold +6.2 ps at FF.
+The quadrant flow is built with the implementation constraints, whose port
+budgets that differ are each tighter on the quadrant's side (plan, section 7).
 
-`jerboa_ilv` is signed off: its sign-off run on run 43's final database gave
-SIGNOFF PASS, 31 passed (runs/jerboa_ilv_signoff.txt), with setup +4.5 ps at
-SS, hold +3.22 ps at FF, 306.93 mW, a clean route, a gate-level bench of 24
+`jerboa_ilv` is signed off: its sign-off run on run 44's final database gave
+SIGNOFF PASS, 31 passed (runs/jerboa_ilv_signoff.txt), with setup +4.8 ps at
+SS, hold +3.44 ps at FF, 307.03 mW, a clean route, a gate-level bench of 24
 of 24 items, and the static drop within 1.5% on both rails (VDD 1.47%, VSS
-1.20%). The VSS drop, 1.62% in run 42, was closed by three more VSS straps
-over the middle of each quadrant (commit 8d98938, runs/records/closure_pass.rst).
-The top's VDD drop, 1.47%, keeps 0.03 points of margin.
+1.20%). The top's VDD drop keeps 0.03 points of margin.
 
-The project's own checks ran on run 43 (runs/own_checks.txt): the scan
-shift, the reset simulation, the floorplan, utilization, channel, SLVT and
-pin checks, the clock skew across both levels (81.3 ps at SS and 72.1 ps at
+The project's own checks ran on run 44 (runs/own_checks.txt) and pass: the
+scan shift, the reset simulation, the floorplan, utilization, channel, SLVT
+and pin checks, flat timing of both levels with the quadrant port budgets in
+both modes, the clock skew across both levels (81.8 ps at SS and 72.5 ps at
 FF against 100 ps), the hand-off SDC (within 1 ps of the sign-off runs) and
-the drop across both levels pass. Flat timing of both levels together meets
-setup and hold (func at SS: +4.5 ps setup, +19.5 ps hold), but fails on the
-quadrant-side setup budgets: the paths inside three quadrant copies from
-`pass_window[2]` and `step_entry` take up to 26.1 ps more than the budget
-allows, counted from each copy's mean clock arrival, and on the hold budgets
-of `scan_out` and `tag_bank` in func at FF on both sides (down to -5.2 ps).
-With the budget set's three misfit groups this stays open in
-signoff/pending.
-Each was seen to fail on a bad input (runs/own_checks_bad.txt, from an
-earlier build). The testbench's reset and register-handshake checks fail on
+the drop across both levels. Flat timing of run 43 had met setup and hold
+across the boundary but not the budgets: the quadrant side of the pass
+controls took up to 26.1 ps more than its 470 ps budget left it, and the
+spine outputs `scan_out` and `tag_bank` had no hold budget that both sides
+met. Run 44 sets the budgets by bus (430 ps on the pass controls, -6 ps of
+hold on the spine outputs) and pads the top's paths from the spine outputs to
+the hold budget in a last ECO round (runs/records/closure_pass.rst, section
+"Budget set by bus and the top's budget hold round").
+Each own check was seen to fail on a bad input (runs/own_checks_bad.txt,
+from an earlier build); the budget check of the shift mode, new in run 44,
+failed on run 43's top (runs/flat_timing_run43_top.txt). The testbench's reset and register-handshake checks fail on
 five deliberate RTL bugs from tests/cases, applied to scratch copies of the
 RTL (runs/bench_bad_inputs.txt).
 
@@ -89,9 +96,12 @@ The hand-off views are built by `make views` (part of `make`) into
 build/views/; the small ones (LEF, Liberty, SDC, budget set, pin orders)
 are committed under views/ by `make views-update`. The GDS, SPEF and
 netlists are built, not committed: the quadrant's GDS is 75.5 MB, its
-netlist 8.0 MB and each SPEF 77.6 MB (run 42); the top's are listed in
+netlist 8.0 MB and each SPEF 77.6 MB (run 44); the top's are listed in
 the integration notes, section 1.
 
-Release 1.0 has not been made: it needs both levels signed off and
-signoff/pending empty. Section 10 of the integration notes and
-signoff/pending list what is open.
+Release 1.0 has not been made. signoff/pending is empty, but the release
+needs `make signoff` on a clean checkout, which rebuilds both levels (about
+six hours at ten threads: run 43 took 4.7 hours to build) before the
+sign-off runs, and that run was not made; runs 43 and 44 were built in a
+build folder that kept run 43's databases. Section 10 of the integration
+notes lists what is open.
