@@ -41,7 +41,7 @@ is empty.
 | `make` | builds both levels and their hand-off views |
 | `make model` | runs the Murphi models (outside CI) |
 | `make model-check` | checks the reference model over every supported size of every mode |
-| `make signoff` | rebuilds both levels from a clean checkout and runs the sign-off (hours) |
+| `make -j2 signoff` | rebuilds both levels from a clean checkout and runs the sign-off and the own checks; with two jobs the quadrant's sign-off runs beside the top's flow (about 4.7 hours of flow as in run 43, the top's budget round, then about 1.5 hours of sign-off and checks) |
 | `bash .ci/run` | the CI run of every landing |
 
 The project needs Yosys, OpenROAD with the ASAP7 platform of its flow scripts, Verilator, Icarus Verilog, KLayout, rumur (the Debian package) and the installed `signoff` command, which is the project's sign-off.
@@ -100,8 +100,8 @@ netlist 8.0 MB and each SPEF 77.6 MB (run 44); the top's are listed in
 the integration notes, section 1.
 
 Release 1.0 has not been made. signoff/pending is empty, but the release
-needs `make signoff` on a clean checkout, which rebuilds both levels (about
-six hours at ten threads: run 43 took 4.7 hours to build) before the
-sign-off runs, and that run was not made; runs 43 and 44 were built in a
+needs `make -j2 signoff` on a clean checkout, which rebuilds both levels
+(run 43 took 4.7 hours, and the top's budget round adds about 50 minutes)
+before the sign-off runs, and that run was not made; runs 43 and 44 were built in a
 build folder that kept run 43's databases. Section 10 of the integration
 notes lists what is open.
