@@ -27,7 +27,7 @@ is empty.
 | quadrant port budgets | one set for all four placements, met on both sides (requirement 5) | 138 budgets by bus, mode and check (plan, section 7); each inside the range that both sides meet on every bit of every copy, least margin 3.8 ps (views/budgets/budgets.toml); flat timing finds no port path over its budget on either side, func and shift | 44 |
 | clock skew across both levels | 100 ps | 81.8 ps at SS and 72.5 ps at FF over the 26,602 `clk` registers of both levels (`make check-skew`, runs/own_checks.txt) | 44 |
 | SLVT share | at most 28% of cells | 0% (LVT only) | runs/cell_counts.txt |
-| static IR drop | 1.0% in the quadrant, 1.5% at the top | quadrant 0.56% (3.94 mV); top VDD 1.47% (10.3 mV), VSS 1.20% (8.37 mV), each at the middle of a quadrant's supply pins; both levels 2.03% on VDD and 1.66% on VSS against 2.5% (`make check-drop`, runs/drop_sum.txt) | 43 |
+| static IR drop | 1.0% in the quadrant, 1.5% at the top | quadrant 0.56% (3.94 mV); top VDD 1.47% (10.3 mV), VSS 1.20% (8.37 mV), each at the middle of a quadrant's supply pins; both levels 2.03% on VDD and 1.66% on VSS against 2.5% (`make check-drop`, runs/drop_sum.txt) | 44 |
 | quadrant utilization | 53% at the start | 53% at the floorplan (die 142.29 x 123.93 um, 17,634 um2 against the goal of 18,600), 60.6% final | 31, 37 |
 | plain channels | at most 12 um | 6.75 um between the quadrants of a row, 6.0 to 6.04 um strips | 39 |
 | bank read to lane, lane to bank write | at most 6 cycles each | 6 and 6, asserted in every bench run | sign-off bench, run 37 |
