@@ -317,7 +317,8 @@ boundary bit on each side, counted from the mean clock arrival at the
 quadrant's registers, midway between early and late as the sign-off's port
 delays are. Each budget is set between the two, so that the top's side keeps
 a margin where the quadrant has room: the quadrant's own repair meets its
-side against its SDC, while nothing in the top's flow sees the budget. Setup
+side against its SDC, while the top's flow sees only the spine outputs' hold
+budget, in its last ECO round. Setup
 is taken at SS and hold at FF. A minimum delay below zero asks the quadrant to
 hold against a top that delivers before the quadrant's mean clock arrival.
 
