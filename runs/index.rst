@@ -86,7 +86,7 @@ report figures).
 Runs 26 to 37 are those of runs/records/closure_pass.rst, with the thread
 count that each was run at: run 26 at eight threads, run 27 at eight and
 twelve, run 28 at ten, runs 29, 31 and 32 at ten, run 30 at five, runs 33
-and 34 at five, runs 35 to 37 at ten, run 39 at fourteen, runs 40 and 41 at ten, and runs 42 and 43 at ten. Run 37's
+and 34 at five, runs 35 to 37 at ten, run 39 at fourteen, runs 40 and 41 at ten, and runs 42 to 44 at ten. Run 37's
 sign-off row is the sign-off command's (runs/ilv_quadrant_signoff.txt); run
 39's route row is its routed database before the ECO round, which a sign-off
 run read at the same figures (runs/jerboa_ilv_signoff.txt). Run 29's final row is its ECO
