@@ -60,7 +60,9 @@ and run 44 passed a whole run of the sign-off command on that layout with
 the budget set of constraints/signoff/ (SIGNOFF PASS, 30 passed,
 runs/ilv_quadrant_signoff.txt), setup +6.5 ps at SS and hold +6.2 ps at FF.
 The quadrant flow is built with the implementation constraints, whose port
-budgets that differ are each tighter on the quadrant's side (plan, section 7).
+budgets that differ are each tighter on the quadrant's side, except the shift
+mode's minimum delays, whose hold repair ran on the functional mode's budgets
+(plan, section 7).
 
 `jerboa_ilv` is signed off: its sign-off run on run 44's final database gave
 SIGNOFF PASS, 31 passed (runs/jerboa_ilv_signoff.txt), with setup +4.8 ps at
