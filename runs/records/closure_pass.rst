@@ -425,8 +425,10 @@ The fix has two parts.
    ``pass_start``, ``pass_order``, ``step_entry``, ``step_issue``), 470 ps on
    the other spine inputs, 556 ps on ``reset_n``, 580 and -6 ps on the spine
    outputs, and in shift the functional mode's minimum delays. The quadrant
-   flow keeps the implementation constraints, whose budgets that changed are
-   each tighter on the quadrant's side, so run 43's quadrant layout stands;
+   flow keeps the implementation constraints, whose functional budgets that
+   changed are each tighter on the quadrant's side (in shift they hold every
+   port at 0, and the flow's hold repair with the shift enable high ran on the
+   functional budgets), so run 43's quadrant layout stands;
    the sign-off command was run on it again with the new set (run 44:
    SIGNOFF PASS, 30 passed, setup +6.5 ps, hold +6.2 ps,
    runs/ilv_quadrant_signoff.txt). Flat timing of run 43's top with that set
