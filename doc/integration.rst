@@ -507,16 +507,21 @@ of section 6; the first pass's estimate was 3.16 W at TT (runs 17 and 25).
 Both levels are signed off on run 44: the quadrant's and the top's sign-off
 runs gave SIGNOFF PASS (runs/ilv_quadrant_signoff.txt,
 runs/jerboa_ilv_signoff.txt), and the project's own checks pass on them,
-flat timing and the budget set included (runs/own_checks.txt). The project's
-pending list is empty. The items below are open.
+flat timing and the budget set included (runs/own_checks.txt). Release 1.0
+is run 45, which rebuilt both levels from a clean checkout of commit 21e93f5
+with the same figures and passed ``signoff run --release`` on both
+(the Jerboa-ILV release note). The project's pending list is empty. The items
+below are open.
 
 =================================================  ===================================  ========
 Item                                               Figure                               Run
 =================================================  ===================================  ========
-release 1.0                                        not made: ``make signoff`` on a      44
-                                                   clean checkout has not been run
-top VDD drop                                       1.47% against 1.5%, 0.03 points      44
+top VDD drop                                       1.47% against 1.5%, 0.03 points      44, 45
                                                    of margin
+budget hold round pads other paths                 hold uncertainty on 153 capture      44, 45
+                                                   registers' clock pins also delays
+                                                   their other input paths (scan-in
+                                                   among them); cost not measured
 =================================================  ===================================  ========
 
 The timing, power and drop figures rest on the SRAMs' typical-only views and

@@ -75,6 +75,8 @@ No.  Commit       Level, stage     WNS ps   TNS ps    Hold ps   Overfl.  DRC    
 43   8d98938      top, final       +4.5     0.0       +3.5      0        0         79.0%  75,785     closure_pass.rst
 44   cef2637 (3)  quadrant, final  +6.5     0.0       +6.2      0        0         60.6%  10,341     closure_pass.rst
 44   6d07841      top, final       +4.8     0.0       +3.4      0        0         79.0%  75,820     closure_pass.rst
+45   21e93f5 (4)  quadrant, final  +6.5     0.0       +6.2      0        0         60.6%  10,341     doc/release.rst
+45   21e93f5 (4)  top, final       +4.8     0.0       +3.4      0        0         79.0%  75,820     doc/release.rst
 ===  ===========  ===============  =======  ========  ========  =======  ========  =====  =========  =====================
 
 (3) Run 44's quadrant is the layout of run 43, whose flow inputs the commit
@@ -82,6 +84,14 @@ leaves unchanged, signed off with the budget set of constraints/signoff/
 (figures of the sign-off command). Run 44's top is run 43's first ECO round, finished,
 then the budget hold round of flow/budget_round.mk at ten threads (flow
 report figures).
+
+(4) Run 45 is release 1.0: ``make -j2 signoff THREADS=10`` on a clean
+checkout of commit 21e93f5 with an empty build folder, then ``signoff run
+--release`` on both levels (doc/release.rst). Its figures are the sign-off
+command's and equal run 44's; its flow reports equal run 44's except for
+their elapsed times. A second ``make -j2 signoff`` in the same build folder
+at commit d60990c, which changes only the make rule's last line, reran the
+sign-off runs and the own checks alone.
 
 Runs 26 to 37 are those of runs/records/closure_pass.rst, with the thread
 count that each was run at: run 26 at eight threads, run 27 at eight and

@@ -17,7 +17,10 @@ sign-off runs of run 44 (runs/ilv_quadrant_signoff.txt,
 runs/jerboa_ilv_signoff.txt) and of the project's own checks on them
 (runs/own_checks.txt); runs/index.rst names the commit and thread count of
 each run, and the records are in runs/records/closure_pass.rst. signoff/pending
-is empty.
+is empty. Run 45, release 1.0 (doc/release.rst), rebuilt both levels with
+`make -j2 signoff` from a clean checkout of commit 21e93f5 and an empty build
+folder, and its sign-off runs, `--release` runs and own checks gave the same
+figures (runs/release_1.0/).
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
@@ -41,7 +44,7 @@ is empty.
 | `make` | builds both levels and their hand-off views |
 | `make model` | runs the Murphi models (outside CI) |
 | `make model-check` | checks the reference model over every supported size of every mode |
-| `make -j2 signoff` | rebuilds both levels from a clean checkout and runs the sign-off and the own checks; with two jobs the quadrant's sign-off runs beside the top's flow (about 4.7 hours of flow as in run 43, the top's budget round, then about 1.5 hours of sign-off and checks) |
+| `make -j2 signoff` | rebuilds both levels from a clean checkout and runs the sign-off and the own checks; with two jobs the quadrant's sign-off runs beside the top's flow (3 hours 17 minutes in run 45 at ten threads on 15 cores, of which 2 hours 43 minutes of flow to the top's views) |
 | `bash .ci/run` | the CI run of every landing |
 
 The project needs Yosys, OpenROAD with the ASAP7 platform of its flow scripts, Verilator, Icarus Verilog, KLayout, rumur (the Debian package) and the installed `signoff` command, which is the project's sign-off.
@@ -52,6 +55,7 @@ The project needs Yosys, OpenROAD with the ASAP7 platform of its flow scripts, V
 - `doc/plan.rst`: the specification, with pipeline, floorplan, clocks, power and verification
 - `doc/integration.rst`: views, pins, budgets and power for the chip integrator
 - `doc/design_review.rst`: review findings and the tests that cover them
+- `doc/release.rst`: the release note of release 1.0 and its sign-off record
 
 ## Status
 
@@ -101,9 +105,11 @@ netlists are built, not committed: the quadrant's GDS is 75.5 MB, its
 netlist 8.0 MB and each SPEF 77.6 MB (run 44); the top's are listed in
 the integration notes, section 1.
 
-Release 1.0 has not been made. signoff/pending is empty, but the release
-needs `make -j2 signoff` on a clean checkout, which rebuilds both levels
-(run 43 took 4.7 hours, and the top's budget round adds about 50 minutes)
-before the sign-off runs, and that run was not made; runs 43 and 44 were built in a
-build folder that kept run 43's databases. Section 10 of the integration
-notes lists what is open.
+Release 1.0 is run 45, built from commit 21e93f5 (doc/release.rst):
+`make -j2 signoff THREADS=10` on a clean checkout with an empty build folder
+gave SIGNOFF PASS on both levels (31 and 32 items passed) and OWN CHECKS
+PASS, and `signoff run --release` then passed on both configurations. That
+make run stopped with "Error 1" on its last line despite those verdicts, since
+the rule read make's own directory message after the own checks' verdict;
+commit d60990c fixed the rule, which is no input of any stage. Section 10 of
+the integration notes lists what is open.
