@@ -16,7 +16,8 @@ check passes.
 The checkout was cloned at commit b6b86bc and fast-forwarded to 21e93f5
 before the build began; the two commits between them change the README and
 the closure record only. The logs are in runs/release_1.0/, copied from the
-build folder: ``make_signoff.log`` (the make run), the two levels' sign-off
+build folder: ``make_signoff.log`` (the make run), ``make_signoff_d60990c.log`` (the second
+make run of section 1), the two levels' sign-off
 logs of the make run (``*_make_signoff.log``), the own checks
 (``own_checks.log``) and the two ``--release`` runs (``*_release.log``).
 
@@ -106,9 +107,11 @@ across both levels 2.03% on VDD and 1.66% on VSS against 2.5%; utilization
 no SLVT cell; every pin on its edge.
 
 The second ``make -j2 signoff``, at commit d60990c in the same build folder
-(section 1), began at 11:06; it rebuilt nothing (make found every stage up to
-date) and reran the two sign-off runs and the own checks. It had not ended
-when this note was written.
+(section 1), ran from 11:06 to 11:56; it rebuilt nothing (make found every
+stage up to date), reran the two sign-off runs and the own checks, and ended
+without an error: SIGNOFF PASS ilv_quadrant (31 passed), SIGNOFF PASS
+jerboa_ilv (32 passed), OWN CHECKS PASS, with the same figures
+(runs/release_1.0/make_signoff_d60990c.log).
 
 3. What the release holds
 =========================

@@ -111,5 +111,7 @@ gave SIGNOFF PASS on both levels (31 and 32 items passed) and OWN CHECKS
 PASS, and `signoff run --release` then passed on both configurations. That
 make run stopped with "Error 1" on its last line despite those verdicts, since
 the rule read make's own directory message after the own checks' verdict;
-commit d60990c fixed the rule, which is no input of any stage. Section 10 of
+commit d60990c fixed the rule, which is no input of any stage, and a second
+`make -j2 signoff` at d60990c in the same build folder rebuilt nothing and
+ended without an error, with the same verdicts. Section 10 of
 the integration notes lists what is open.
