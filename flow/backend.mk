@@ -224,10 +224,12 @@ $(T)/7_eco.odb: export HOLD_MARGIN := 3
 # touches: run 39's round read +5.1 ps after repair and -7.5 ps once routed,
 # and run 40's +15.0 ps and -0.3 ps.
 $(T)/7_eco.odb: export SETUP_MARGIN := 25
-# The quadrant's round routes the whole block again, since an incremental
-# reroute of its changed nets detoured them around the others' wires (run
-# 53, flow/eco.tcl), and keeps 15 ps of setup in hand for that reroute.
-$(Q)/7_eco.odb: export ECO_REROUTE  := full
+# The quadrant's round routes its changed nets against the others' guides
+# and every net again in detail along its guide (flow/eco.tcl): an
+# incremental reroute against the others' wires detoured the changed nets
+# (run 53), and a whole-block global route moved setup by some 60 ps
+# against its estimate (runs 56 and 57). It keeps 15 ps of setup in hand.
+$(Q)/7_eco.odb: export ECO_REROUTE  := guides
 $(Q)/7_eco.odb: export SETUP_MARGIN := 15
 # The quadrant's round also puts delay cells ahead of the early branches of
 # its tree, into a window of 50 ps below its latest sink (flow/clock_pad.tcl)

@@ -78,6 +78,31 @@ foreach inst [$block getInsts] {
 # A round that routes every net again (ECO_REROUTE full) needs no
 # incremental route: its global route starts afresh after the edits.
 set full_reroute [expr {$::env(ECO_REROUTE) eq "full"}]
+set guide_reroute [expr {$::env(ECO_REROUTE) eq "guides"}]
+set adjustment [expr {[info exists ::env(ECO_LAYER_ADJUSTMENT)] && $::env(ECO_LAYER_ADJUSTMENT) ne ""
+    ? $::env(ECO_LAYER_ADJUSTMENT) : $::env(LAYER_ADJUSTMENT)}]
+# A round that keeps the guides (ECO_REROUTE guides) destroys every signal
+# net's wires first, so that the global router sees none of them as
+# obstacles, and loads the database's guides as the routes of the nets
+# that the round leaves alone; the incremental route then routes only the
+# changed nets, against the others' guides, and the detailed route routes
+# every net again along its guide. A whole-block global route instead
+# moved setup by some 60 ps against its estimate in each round (runs 56
+# and 57).
+set unrouted 0
+if {$guide_reroute} {
+    foreach net [signal_nets $block] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr unrouted
+        }
+    }
+    set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) $adjustment
+    if {![grt::have_routes]} {
+        error "the database has no global routing guides to keep"
+    }
+    puts "Wires destroyed: $unrouted, guides loaded"
+}
 if {!$full_reroute} {
     global_route -start_incremental
 }
@@ -204,8 +229,6 @@ if {$full_reroute} {
     # run 55 detoured long nets two to three times their pins' spread in
     # detailed routing; at 0.15, as the route stage's own route after its
     # repair, the same nets came out within 1.9 times (run 56).
-    set adjustment [expr {[info exists ::env(ECO_LAYER_ADJUSTMENT)] && $::env(ECO_LAYER_ADJUSTMENT) ne ""
-        ? $::env(ECO_LAYER_ADJUSTMENT) : $::env(LAYER_ADJUSTMENT)}]
     set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) $adjustment
     pin_access
     tee -variable messages [list global_route -allow_congestion -verbose -congestion_iterations 30 \
@@ -276,7 +299,7 @@ proc pin_net {block name} {
 
 # A full reroute runs as many passes as the route stage; nets with markers
 # left after them are routed again on their own below.
-set iterations [expr {$full_reroute ? $::env(DETAIL_ITERATIONS) : $::env(ROUTE_ITERATIONS)}]
+set iterations [expr {$full_reroute || $guide_reroute ? $::env(DETAIL_ITERATIONS) : $::env(ROUTE_ITERATIONS)}]
 for {set round 1} {1} {incr round} {
     if {![catch {tee -file $out_dir/7_eco_droute.log [list detailed_route \
             -output_drc $out_dir/7_eco_drc.rpt -droute_end_iter $iterations \
@@ -300,7 +323,7 @@ for {set round 1} {1} {incr round} {
     }
 }
 
-if {$full_reroute && [file exists $out_dir/7_eco_drc.rpt]} {
+if {($full_reroute || $guide_reroute) && [file exists $out_dir/7_eco_drc.rpt]} {
     set marked {}
     foreach {match name} [regexp -all -inline {net:(\S+)} [exec cat $out_dir/7_eco_drc.rpt]] {
         set net [$block findNet $name]
@@ -335,6 +358,9 @@ if {[file exists $out_dir/7_eco_drc.rpt]} {
 set file [open $::env(RUNS_DIR)/${design}_eco_round.txt w]
 puts $file "Cells before [dict size $cells], after [llength [$block getInsts]]"
 puts $file "Nets rerouted $changed and [llength $marked] with route markers, detailed route violations $markers"
+if {$guide_reroute} {
+    puts $file "Nets routed again in detail along their guides $unrouted"
+}
 puts $file "Elapsed [expr {[clock seconds] - $start}] s"
 close $file
 
