@@ -70,9 +70,14 @@ set before [dict create]
 foreach net [signal_nets $block] {
     dict set before [$net getName] [net_signature $net]
 }
+# A cell counts as unchanged by its name, master and place: a later round's
+# direct branch can take the name of an earlier one that the round removed.
+proc cell_signature {inst} {
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
 set cells [dict create]
 foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [[$inst getMaster] getName]
+    dict set cells [$inst getName] [cell_signature $inst]
 }
 
 # A round that routes every net again (ECO_REROUTE full) needs no
@@ -98,13 +103,19 @@ if {$guide_reroute} {
         }
     }
     set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) $adjustment
+}
+if {!$full_reroute} {
+    global_route -start_incremental
+}
+# The guides are loaded once the incremental route has set up its grid:
+# loaded before, their usage was lost when it did, and the changed nets
+# were routed as in an empty block (a trial on run 57's database read 9%
+# of the tracks in use against 42% loaded after).
+if {$guide_reroute} {
     if {![grt::have_routes]} {
         error "the database has no global routing guides to keep"
     }
     puts "Wires destroyed: $unrouted, guides loaded"
-}
-if {!$full_reroute} {
-    global_route -start_incremental
 }
 
 # The functional SDC holds the shift enable low, which leaves the scan
@@ -188,7 +199,7 @@ if {$::env(ECO_EDITS) ne ""} {
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells $name] && [dict get $cells $name] eq [[$inst getMaster] getName]
+    if {[dict exists $cells $name] && [dict get $cells $name] eq [cell_signature $inst]
             && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
