@@ -102,7 +102,12 @@ if {$guide_reroute} {
             incr unrouted
         }
     }
-    set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) $adjustment
+    # The loaded guides fill some edges to their capacity at the flow's
+    # reserve (five overflowing edges at 0.15 on run 57's guides alone), and
+    # the router's layer assignment then found no way out of a pin's cell
+    # (GRT-0183, heap underflow, in two trial rounds). The changed nets are
+    # therefore routed against the others' guides on the whole tracks.
+    set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) 0
 }
 if {!$full_reroute} {
     global_route -start_incremental
@@ -283,7 +288,18 @@ if {$full_reroute} {
 
     # As after the global route's repair, the incremental route is held to a
     # few rounds; the detailed route clears what little overflow it leaves.
-    global_route -end_incremental -allow_congestion -congestion_iterations 5 -verbose
+    if {[catch {global_route -end_incremental -allow_congestion -congestion_iterations 5 -verbose} message]} {
+        if {!$guide_reroute} {
+            error $message
+        }
+        # The guides could not take the changed nets: the whole block is
+        # routed globally again, as a full round does.
+        puts "The incremental route against the kept guides failed ($message): whole-block global route"
+        set guide_fallback $message
+        set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) $adjustment
+        tee -variable messages [list global_route -allow_congestion -verbose -congestion_iterations 30 \
+            -congestion_report_file $out_dir/7_eco_congestion.rpt]
+    }
 }
 
 # The router can stop on a pin of an untouched net that the new cells next
@@ -369,7 +385,9 @@ if {[file exists $out_dir/7_eco_drc.rpt]} {
 set file [open $::env(RUNS_DIR)/${design}_eco_round.txt w]
 puts $file "Cells before [dict size $cells], after [llength [$block getInsts]]"
 puts $file "Nets rerouted $changed and [llength $marked] with route markers, detailed route violations $markers"
-if {$guide_reroute} {
+if {$guide_reroute && [info exists guide_fallback]} {
+    puts $file "Nets routed again globally and in detail $unrouted (the incremental route against the kept guides failed: $guide_fallback)"
+} elseif {$guide_reroute} {
     puts $file "Nets routed again in detail along their guides $unrouted"
 }
 puts $file "Elapsed [expr {[clock seconds] - $start}] s"
