@@ -212,7 +212,7 @@ endif
 # or else timing repair. Its result is finished as 7_final.
 ECO_EDITS ?=
 
-$(LEVELS:%=%/7_eco.odb): export ECO_EDITS := $(ECO_EDITS)
+$(LEVELS:%=%/7_eco.odb) $(Q)/7_1_eco.odb: export ECO_EDITS := $(ECO_EDITS)
 
 # The top's ECO round repairs hold on extracted parasitics, where the tree's
 # margin has no more to cover. At 15 ps it added 266 hold buffers to a
@@ -224,27 +224,52 @@ $(T)/7_eco.odb: export HOLD_MARGIN := 3
 # touches: run 39's round read +5.1 ps after repair and -7.5 ps once routed,
 # and run 40's +15.0 ps and -0.3 ps.
 $(T)/7_eco.odb: export SETUP_MARGIN := 25
-# The quadrant's round routes its changed nets against the others' guides
-# and every net again in detail along its guide (flow/eco.tcl): an
-# incremental reroute against the others' wires detoured the changed nets
-# (run 53), and a whole-block global route moved setup by some 60 ps
-# against its estimate (runs 56 and 57). It keeps 15 ps of setup in hand.
-$(Q)/7_eco.odb: export ECO_REROUTE  := guides
-$(Q)/7_eco.odb: export SETUP_MARGIN := 15
-# The quadrant's round also puts delay cells ahead of the early branches of
-# its tree, into a window of 50 ps below its latest sink (flow/clock_pad.tcl)
-$(Q)/7_eco.odb: export ECO_CLOCK_PAD := 50
+# The quadrant runs two rounds. The first (7_1_eco) puts delay cells ahead
+# of the early branches of its tree, into a window of 50 ps below its
+# latest sink (flow/clock_pad.tcl), repeaters on nets over 60 um, and
+# routes the whole block again, globally at an adjustment of 0.15 and then
+# in detail, since an incremental reroute of its changed nets against the
+# others' wires detoured them (run 53). That reroute moved setup by some
+# 60 ps against the round's estimate (runs 56 and 57), so the second round
+# (7_eco) keeps the first one's global-route guides: it routes only its
+# changed nets globally, against the others' guides, and every net in
+# detail along its guide (flow/eco.tcl). Both keep 15 ps of setup in hand.
+$(Q)/7_1_eco.odb $(Q)/7_eco.odb: export SETUP_MARGIN := 15
+$(Q)/7_1_eco.odb $(Q)/7_eco.odb: export ECO_CLOCK_PAD := 50
+$(Q)/7_1_eco.odb $(Q)/7_eco.odb: export ECO_LAYER_ADJUSTMENT := 0.15
+$(Q)/7_1_eco.odb $(Q)/7_eco.odb: export ECO_MAX_WIRE := 60
+$(Q)/7_1_eco.odb: export ECO_REROUTE := full
+$(Q)/7_1_eco.odb: export ECO_SOURCE  := 6_final
+$(Q)/7_1_eco.odb: export ECO_STEM    := 7_1_eco
+$(Q)/7_eco.odb: export ECO_REROUTE := guides
+$(Q)/7_eco.odb: export ECO_SOURCE  := 7_1_final
+$(Q)/7_eco.odb: export ECO_STEM    := 7_eco
+$(Q)/7_eco.odb: export ECO_MARKERS := 7_1_eco_drc.rpt
 $(T)/7_eco.odb: export ECO_CLOCK_PAD :=
-# Its whole-block route keeps less reserve than the route stage's first one,
-# and its repair puts repeaters on nets over 60 um (flow/eco.tcl, run 56)
-$(Q)/7_eco.odb: export ECO_LAYER_ADJUSTMENT := 0.15
-$(Q)/7_eco.odb: export ECO_MAX_WIRE := 60
 $(T)/7_eco.odb: export ECO_LAYER_ADJUSTMENT :=
 $(T)/7_eco.odb: export ECO_MAX_WIRE :=
 $(T)/7_eco.odb: export ECO_REROUTE  := incremental
-$(LEVELS:%=%/7_eco.odb): %/7_eco.odb: %/6_final.odb %/6_final.spef flow/eco.tcl flow/direct_branches.tcl \
-		flow/clock_pad.tcl $(ECO_EDITS)
-	$(call run,$(backend_openroad) flow/eco.tcl,$*/7_eco.log)
+$(T)/7_eco.odb: export ECO_SOURCE   := 6_final
+$(T)/7_eco.odb: export ECO_STEM     := 7_eco
+
+ECO_SCRIPTS := flow/eco.tcl flow/direct_branches.tcl flow/clock_pad.tcl $(ECO_EDITS)
+
+$(Q)/7_1_eco.odb: $(Q)/6_final.odb $(Q)/6_final.spef $(ECO_SCRIPTS)
+	$(call run,$(backend_openroad) flow/eco.tcl,$(Q)/7_1_eco.log)
+
+# The first round's result is extracted for the second (functional mode).
+$(Q)/7_1_final.odb: export FINISH_SOURCE := 7_1_eco
+$(Q)/7_1_final.odb: export FINISH_STEM   := 7_1_final
+$(Q)/7_1_final.odb: $(Q)/7_1_eco.odb flow/finish.tcl
+	$(call run,FINISH_MODE=func $(backend_openroad) flow/finish.tcl,$(Q)/7_1_final.log)
+
+$(Q)/7_1_final.spef: $(Q)/7_1_final.odb ;
+
+$(Q)/7_eco.odb: $(Q)/7_1_final.odb $(Q)/7_1_final.spef $(ECO_SCRIPTS)
+	$(call run,$(backend_openroad) flow/eco.tcl,$(Q)/7_eco.log)
+
+$(T)/7_eco.odb: $(T)/6_final.odb $(T)/6_final.spef $(ECO_SCRIPTS)
+	$(call run,$(backend_openroad) flow/eco.tcl,$(T)/7_eco.log)
 
 $(LEVELS:%=%/7_final.odb): export FINISH_SOURCE := 7_eco
 $(LEVELS:%=%/7_final.odb): export FINISH_STEM   := 7_final

@@ -4,6 +4,11 @@
 
 set out_dir $::env(OUT_DIR)
 set design  $::env(DESIGN)
+# The round reads ECO_SOURCE (a finished database with its parasitics) and
+# writes ECO_STEM; the quadrant runs two rounds, the top one.
+set ::eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "6_final"}]
+set stem [expr {[info exists ::env(ECO_STEM)] ? $::env(ECO_STEM) : "7_eco"}]
+set route_markers [expr {[info exists ::env(ECO_MARKERS)] ? $::env(ECO_MARKERS) : "5_2_route_drc.rpt"}]
 set_thread_count $::env(THREADS)
 set start   [clock seconds]
 
@@ -18,17 +23,17 @@ foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS) $::env(BLOCK_LIBS_SLOW)
 foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS) $::env(BLOCK_LIBS_FAST)] {
     read_liberty -corner fast $lib
 }
-read_db $out_dir/6_final.odb
+read_db $out_dir/$::eco_source.odb
 # Port delays count from the register at the mean clock arrival, which the
 # SDC finds from the timing it sees: the parasitics come first, and again
 # after the SDC's loads.
 foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/6_final.spef
+    read_spef -corner $corner $out_dir/$::eco_source.spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 foreach corner {slow fast} {
-    read_spef -corner $corner $out_dir/6_final.spef
+    read_spef -corner $corner $out_dir/$::eco_source.spef
 }
 
 source $::env(SET_RC)
@@ -148,11 +153,11 @@ if {$::env(ECO_EDITS) ne ""} {
         proc eco_parasitics {} {
             estimate_parasitics -placement
             foreach corner {slow fast} {
-                read_spef -corner $corner $::out_dir/6_final.spef
+                read_spef -corner $corner $::out_dir/$::eco_source.spef
             }
         }
         puts "Clock delay cells: [pad_early_branches $::env(ECO_CLOCK_PAD) 15.0 \
-            $out_dir/7_eco_clock_pad.rpt eco_parasitics]"
+            $out_dir/${stem}_clock_pad.rpt eco_parasitics]"
         read_sdc $::env(SDC_FUNC)
         eco_parasitics
     }
@@ -162,7 +167,7 @@ if {$::env(ECO_EDITS) ne ""} {
     puts "Direct branch buffers: [direct_branches $block 30]"
     estimate_parasitics -placement
     foreach corner {slow fast} {
-        read_spef -corner $corner $out_dir/6_final.spef
+        read_spef -corner $corner $out_dir/$::eco_source.spef
     }
     # Slew and capacitance first, with the margin that the extracted
     # wires showed was needed (a few pins over the 320 ps limit at SS)
@@ -248,7 +253,7 @@ if {$full_reroute} {
     set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) $adjustment
     pin_access
     tee -variable messages [list global_route -allow_congestion -verbose -congestion_iterations 30 \
-        -congestion_report_file $out_dir/7_eco_congestion.rpt]
+        -congestion_report_file $out_dir/${stem}_congestion.rpt]
     set overflow -1
     foreach line [split $messages \n] {
         if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line match value]} {
@@ -256,7 +261,7 @@ if {$full_reroute} {
         }
     }
     if {$overflow != 0} {
-        write_db $out_dir/7_eco_failed.odb
+        write_db $out_dir/${stem}_failed.odb
         error "the round's global route left overflow $overflow (or none was reported)"
     }
 } else {
@@ -272,8 +277,8 @@ if {$full_reroute} {
     }
 
     # Nets with a marker left by detailed routing are routed again from scratch.
-    if {[file exists $out_dir/5_2_route_drc.rpt]} {
-        foreach {match name} [regexp -all -inline {net:(\S+)} [exec cat $out_dir/5_2_route_drc.rpt]] {
+    if {[file exists $out_dir/$route_markers]} {
+        foreach {match name} [regexp -all -inline {net:(\S+)} [exec cat $out_dir/$route_markers]] {
             set net [$block findNet $name]
             if {$net eq "NULL"} {
                 set net [$block findNet [string map {\\ ""} $name]]
@@ -298,7 +303,7 @@ if {$full_reroute} {
         set guide_fallback $message
         set_global_routing_layer_adjustment M2-$::env(TOP_LAYER) $adjustment
         tee -variable messages [list global_route -allow_congestion -verbose -congestion_iterations 30 \
-            -congestion_report_file $out_dir/7_eco_congestion.rpt]
+            -congestion_report_file $out_dir/${stem}_congestion.rpt]
     }
 }
 
@@ -328,13 +333,13 @@ proc pin_net {block name} {
 # left after them are routed again on their own below.
 set iterations [expr {$full_reroute || $guide_reroute ? $::env(DETAIL_ITERATIONS) : $::env(ROUTE_ITERATIONS)}]
 for {set round 1} {1} {incr round} {
-    if {![catch {tee -file $out_dir/7_eco_droute.log [list detailed_route \
-            -output_drc $out_dir/7_eco_drc.rpt -droute_end_iter $iterations \
+    if {![catch {tee -file $out_dir/${stem}_droute.log [list detailed_route \
+            -output_drc $out_dir/${stem}_drc.rpt -droute_end_iter $iterations \
             -verbose 1]} message]} {
         break
     }
     set pins [regexp -all -inline {Pin (\S+) does not have access point} \
-        "$message\n[exec cat $out_dir/7_eco_droute.log]"]
+        "$message\n[exec cat $out_dir/${stem}_droute.log]"]
     if {$round > 3 || [llength $pins] == 0} {
         error $message
     }
@@ -350,9 +355,9 @@ for {set round 1} {1} {incr round} {
     }
 }
 
-if {($full_reroute || $guide_reroute) && [file exists $out_dir/7_eco_drc.rpt]} {
+if {($full_reroute || $guide_reroute) && [file exists $out_dir/${stem}_drc.rpt]} {
     set marked {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} [exec cat $out_dir/7_eco_drc.rpt]] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} [exec cat $out_dir/${stem}_drc.rpt]] {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
             set net [$block findNet [string map {\\ ""} $name]]
@@ -364,8 +369,8 @@ if {($full_reroute || $guide_reroute) && [file exists $out_dir/7_eco_drc.rpt]} {
     }
     if {[llength $marked] > 0} {
         puts "Nets with route markers after the full reroute, routed again: [llength $marked]"
-        tee -file $out_dir/7_eco_droute_markers.log [list detailed_route \
-            -output_drc $out_dir/7_eco_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
+        tee -file $out_dir/${stem}_droute_markers.log [list detailed_route \
+            -output_drc $out_dir/${stem}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
     }
 }
 
@@ -379,10 +384,10 @@ global_connect
 # --------------------------------------------------------------------------
 
 set markers 0
-if {[file exists $out_dir/7_eco_drc.rpt]} {
-    set markers [regexp -all -line {^violation type:} [exec cat $out_dir/7_eco_drc.rpt]]
+if {[file exists $out_dir/${stem}_drc.rpt]} {
+    set markers [regexp -all -line {^violation type:} [exec cat $out_dir/${stem}_drc.rpt]]
 }
-set file [open $::env(RUNS_DIR)/${design}_eco_round.txt w]
+set file [open $::env(RUNS_DIR)/${design}_[string map {7_eco eco 7_1_eco eco1} $stem]_round.txt w]
 puts $file "Cells before [dict size $cells], after [llength [$block getInsts]]"
 puts $file "Nets rerouted $changed and [llength $marked] with route markers, detailed route violations $markers"
 if {$guide_reroute && [info exists guide_fallback]} {
@@ -393,4 +398,4 @@ if {$guide_reroute && [info exists guide_fallback]} {
 puts $file "Elapsed [expr {[clock seconds] - $start}] s"
 close $file
 
-write_db $out_dir/7_eco.odb
+write_db $out_dir/$stem.odb
