@@ -98,6 +98,12 @@ No.  Commit       Level, stage        WNS ps   TNS ps    Hold ps   Overfl.  DRC 
 55   217755c (7)  quadrant, final     -201.9   -1,886.0  -101.7    0        7         63.0%  10,927     clock_gating.rst
 56   217755c (7)  quadrant, final     -52.6    -639.6    -9.4      0        10        64.0%  11,051     clock_gating.rst
 57   dc4a885 (7)  quadrant, final     -55.2    -1,164.3  +1.5      0        8         64.0%  11,091     clock_gating.rst
+58   9642760 (8)  quadrant, ECO       stopped  n/a       n/a       n/a      2,628     n/a    n/a        clock_gating.rst
+59   9642760 (8)  quadrant, ECO       stopped  n/a       n/a       n/a      n/a       n/a    n/a        clock_gating.rst
+60   29161c9 (8)  quadrant, ECO       stopped  n/a       n/a       n/a      n/a       n/a    n/a        clock_gating.rst
+61   cb8bf53 (8)  quadrant, ECO       stopped  n/a       n/a       0        22        n/a    n/a        clock_gating.rst
+62   1d8cb80 (8)  quadrant, ECO 1     -52.6    -639.6    -9.4      0        10        64.0%  11,051     clock_gating.rst
+62   1d8cb80 (8)  quadrant, ECO 2     +4.9 e   n/a       +8.0 e    37       18        n/a    n/a        clock_gating.rst
 ===  ===========  ==================  =======  ========  ========  =======  ========  =====  =========  =====================
 
 (3) Run 44's quadrant is the layout of run 43, whose flow inputs the commit
@@ -214,3 +220,13 @@ clock-tree database, so its figures are estimates; its hold is at SS (FF
 utilization counts the four quadrant blocks as macros over the die.
 Area is the design area that OpenROAD reports after the stage, macros
 included for the quadrant's cell rows only.
+
+(8) Runs 58 to 62 try the ECO round that keeps the global-route guides
+(runs/records/clock_gating.rst, section 14). Runs 58, 60 (first part), 61
+(second part) and 62 are ``make quadrant`` in the second build folder from
+run 53's database before its round; runs 59, 60 (second part) and 61
+(first part) are scratch rounds on run 57's final database. In run 62, the
+row ECO 1 is the flow's report of the first round's extracted database
+(hold at FF); the row ECO 2 gives the second round's estimate after its
+repair (e) and its global-route overflow and detailed-route violations
+after 20 passes, before the reroute of the nets with markers.

@@ -471,7 +471,51 @@ Only the bank-setting gate misses: its enable comes from the input
 is clocked near the tree's root. It is a layout that misses timing, so
 these are not the figures that finding 2 asks for.
 
-14. Not run
+14. Keeping the guides in the ECO round (runs 58 to 62)
+-------------------------------------------------------
+
+The whole-block reroute of runs 55 to 57 moved setup by some 60 ps against
+each round's estimate. Commits 9642760 to 1d8cb80 add a round that keeps
+the database's global-route guides (``ECO_REROUTE guides`` in flow/eco.tcl):
+it destroys every signal net's wires, so that the global router sees no
+wire as an obstacle, starts the incremental route, loads the guides stored
+in the database as the routes of the untouched nets, routes only the
+changed nets globally against them, and then routes every net in detail
+along its guide. Trials on the way:
+
+- Run 58 (``make quadrant``, 8 threads, commit 9642760, on run 53's
+  database before its round): the guides were loaded before the
+  incremental route set up its grid, which then dropped their track usage;
+  the changed nets (4,001) were routed as in an empty block (9% of the
+  tracks in use) and the detailed route still had 2,628 violations after 8
+  passes (run 56's whole-block route: 314). Stopped.
+- Run 59 (scratch, 6 threads, on run 57's final database): stopped at
+  DPL-0033, since a direct branch took the name of an earlier round's
+  removed buffer and was locked as unchanged. A cell now counts as
+  unchanged by its name, master and place.
+- Run 60 (``make quadrant`` and the scratch round of run 59, commit
+  29161c9): with the guides loaded after the grid, 42% of the tracks are
+  in use, but both incremental routes stopped at GRT-0183 (heap underflow
+  in the layer assignment).
+- Run 61 (commit cb8bf53, the changed nets routed against the guides on
+  the whole tracks, adjustment 0): the scratch round on run 57's database
+  routed its 427 changed nets globally without overflow and in detail with
+  22 violations after 20 passes, but stopped before writing its database,
+  since its script file was edited under it (the scratch session read the
+  edited lines); no timing figure. ``make quadrant`` on run 53's database
+  (4,001 changed nets) stopped at GRT-0183 again, and the whole-block
+  fallback in the same session at GRT-0171.
+- Run 62 (``make quadrant``, 9 threads, commit 1d8cb80): two rounds. The
+  first (7_1_eco) is run 56's round and reproduced it exactly: 217 delay
+  cells, 818 repeaters, setup -52.6 ps at SS and hold -9.4 ps at FF on its
+  extracted database (7_1_final), 10 markers, 5,940 s. The second (7_eco)
+  keeps the first one's guides: 17 delay cells, 64 repeaters, 319 hold
+  buffers, setup repaired to +4.9 ps on its estimate, 945 nets routed
+  globally against the guides (37 overflowing edges), every net routed in
+  detail along its guide: 18 violations after 20 passes. Its extraction
+  and sign-off had not ended when this record was written.
+
+15. Not run
 -----------
 
 The sign-off runs of the gated layouts, the top's routing and ECO rounds,
