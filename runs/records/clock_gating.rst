@@ -512,8 +512,12 @@ along its guide. Trials on the way:
   keeps the first one's guides: 17 delay cells, 64 repeaters, 319 hold
   buffers, setup repaired to +4.9 ps on its estimate, 945 nets routed
   globally against the guides (37 overflowing edges), every net routed in
-  detail along its guide: 18 violations after 20 passes. Its extraction
-  and sign-off had not ended when this record was written.
+  detail along its guide: 18 violations after 20 passes. The nets with
+  markers were then routed again on their own (up to 64 passes): 145
+  violations in the first pass, 22 by the 29th and 21 still after the 38th,
+  an hour later, when the work stopped; no extracted figure of the second
+  round exists. The whole-block rounds of runs 55 to 57 had ended their own
+  marker reroutes at 7 to 10.
 
 15. Not run
 -----------

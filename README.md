@@ -72,8 +72,9 @@ left setup at -52.6 ps at SS, hold at -9.4 ps at FF and 10 route markers,
 with the quadrant's register clock pins within 53.8 ps of each other
 (runs/records/clock_gating.rst, sections 11 to 13). The quadrant's ECO now
 runs two rounds: run 56's, then one that keeps the first one's global-route
-guides and routes only its changed nets globally (run 62, section 14; its
-extracted figures were not in when this was written). No gated layout is
+guides and routes only its changed nets globally (run 62, section 14: its
+estimate read +4.9 ps of setup, and its route still had 21 violations
+when the work stopped, so no extracted figure exists). No gated layout is
 signed off, `make signoff` on main does not give a signed-off layout, and
 the figures of the first table are release 1.0's. signoff/pending lists what is open. Release 1.0 is built from commit
 21e93f5. The rest of this section describes release 1.0.
