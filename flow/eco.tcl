@@ -355,20 +355,18 @@ for {set round 1} {1} {incr round} {
     }
 }
 
+# Markers left after the passes are cleared by a second detailed route that
+# keeps every wire, as the incremental round of run 53 cleared the route
+# stage's seven. Routing the nets with markers again from scratch instead
+# went from 18 violations to 145 and back to 21 in 38 passes (run 62) and
+# left 7 to 10 in the whole-block rounds (runs 55 to 57). The database
+# before that route is kept as ${stem}_droute.odb.
+set first_markers 0
 if {($full_reroute || $guide_reroute) && [file exists $out_dir/${stem}_drc.rpt]} {
-    set marked {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} [exec cat $out_dir/${stem}_drc.rpt]] {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            set net [$block findNet [string map {\\ ""} $name]]
-        }
-        if {$net ne "NULL" && [$net getWire] ne "NULL" && $net ni $marked} {
-            odb::dbWire_destroy [$net getWire]
-            lappend marked $net
-        }
-    }
-    if {[llength $marked] > 0} {
-        puts "Nets with route markers after the full reroute, routed again: [llength $marked]"
+    set first_markers [regexp -all -line {^violation type:} [exec cat $out_dir/${stem}_drc.rpt]]
+    if {$first_markers > 0} {
+        puts "Route markers after the round's detailed route: $first_markers, routed again keeping every wire"
+        write_db $out_dir/${stem}_droute.odb
         tee -file $out_dir/${stem}_droute_markers.log [list detailed_route \
             -output_drc $out_dir/${stem}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
     }
@@ -389,7 +387,11 @@ if {[file exists $out_dir/${stem}_drc.rpt]} {
 }
 set file [open $::env(RUNS_DIR)/${design}_[string map {7_eco eco 7_1_eco eco1} $stem]_round.txt w]
 puts $file "Cells before [dict size $cells], after [llength [$block getInsts]]"
-puts $file "Nets rerouted $changed and [llength $marked] with route markers, detailed route violations $markers"
+if {$full_reroute || $guide_reroute} {
+    puts $file "Nets rerouted $changed, detailed route violations $first_markers after the round's passes and $markers after the route that keeps every wire"
+} else {
+    puts $file "Nets rerouted $changed and [llength $marked] with route markers, detailed route violations $markers"
+}
 if {$guide_reroute && [info exists guide_fallback]} {
     puts $file "Nets routed again globally and in detail $unrouted (the incremental route against the kept guides failed: $guide_fallback)"
 } elseif {$guide_reroute} {
