@@ -212,18 +212,18 @@ endif
 # or else timing repair. Its result is finished as 7_final.
 ECO_EDITS ?=
 
-$(LEVELS:%=%/7_eco.odb) $(Q)/7_1_eco.odb: export ECO_EDITS := $(ECO_EDITS)
+$(LEVELS:%=%/7_eco_droute.odb) $(Q)/7_1_eco_droute.odb: export ECO_EDITS := $(ECO_EDITS)
 
 # The top's ECO round repairs hold on extracted parasitics, where the tree's
 # margin has no more to cover. At 15 ps it added 266 hold buffers to a
 # database whose worst hold at FF was +2.4 ps (run 39), and the router left
 # 237 shorts on M2 among them after 62 passes.
-$(T)/7_eco.odb: export HOLD_MARGIN := 3
+$(T)/7_eco_droute.odb: export HOLD_MARGIN := 3
 
 # Its setup repair keeps 25 ps in hand for the reroute of the nets that it
 # touches: run 39's round read +5.1 ps after repair and -7.5 ps once routed,
 # and run 40's +15.0 ps and -0.3 ps.
-$(T)/7_eco.odb: export SETUP_MARGIN := 25
+$(T)/7_eco_droute.odb: export SETUP_MARGIN := 25
 # The quadrant runs two rounds. The first (7_1_eco) puts delay cells ahead
 # of the early branches of its tree, into a window of 50 ps below its
 # latest sink (flow/clock_pad.tcl), repeaters on nets over 60 um, and
@@ -234,28 +234,39 @@ $(T)/7_eco.odb: export SETUP_MARGIN := 25
 # (7_eco) keeps the first one's global-route guides: it routes only its
 # changed nets globally, against the others' guides, and every net in
 # detail along its guide (flow/eco.tcl). Both keep 15 ps of setup in hand.
-$(Q)/7_1_eco.odb $(Q)/7_eco.odb: export SETUP_MARGIN := 15
-$(Q)/7_1_eco.odb $(Q)/7_eco.odb: export ECO_CLOCK_PAD := 50
-$(Q)/7_1_eco.odb $(Q)/7_eco.odb: export ECO_LAYER_ADJUSTMENT := 0.15
-$(Q)/7_1_eco.odb $(Q)/7_eco.odb: export ECO_MAX_WIRE := 60
-$(Q)/7_1_eco.odb: export ECO_REROUTE := full
-$(Q)/7_1_eco.odb: export ECO_SOURCE  := 6_final
-$(Q)/7_1_eco.odb: export ECO_STEM    := 7_1_eco
-$(Q)/7_eco.odb: export ECO_REROUTE := guides
-$(Q)/7_eco.odb: export ECO_SOURCE  := 7_1_final
-$(Q)/7_eco.odb: export ECO_STEM    := 7_eco
-$(Q)/7_eco.odb: export ECO_MARKERS := 7_1_eco_drc.rpt
-$(T)/7_eco.odb: export ECO_CLOCK_PAD :=
-$(T)/7_eco.odb: export ECO_LAYER_ADJUSTMENT :=
-$(T)/7_eco.odb: export ECO_MAX_WIRE :=
-$(T)/7_eco.odb: export ECO_REROUTE  := incremental
-$(T)/7_eco.odb: export ECO_SOURCE   := 6_final
-$(T)/7_eco.odb: export ECO_STEM     := 7_eco
+# Each round is two stages: flow/eco.tcl edits and routes, and writes
+# <stem>_droute.odb; flow/eco_markers.tcl routes once more, keeping every
+# wire, where markers are left, places the fillers and writes <stem>.odb.
+Q_ROUND1 := $(Q)/7_1_eco_droute.odb $(Q)/7_1_eco.odb
+Q_ROUND2 := $(Q)/7_eco_droute.odb $(Q)/7_eco.odb
+T_ROUND  := $(T)/7_eco_droute.odb $(T)/7_eco.odb
+$(Q_ROUND1) $(Q_ROUND2): export SETUP_MARGIN := 15
+$(Q_ROUND1) $(Q_ROUND2): export ECO_CLOCK_PAD := 50
+$(Q_ROUND1) $(Q_ROUND2): export ECO_LAYER_ADJUSTMENT := 0.15
+$(Q_ROUND1) $(Q_ROUND2): export ECO_MAX_WIRE := 60
+$(Q_ROUND1): export ECO_REROUTE := full
+$(Q_ROUND1): export ECO_SOURCE  := 6_final
+$(Q_ROUND1): export ECO_STEM    := 7_1_eco
+$(Q_ROUND2): export ECO_REROUTE := guides
+$(Q_ROUND2): export ECO_SOURCE  := 7_1_final
+$(Q_ROUND2): export ECO_STEM    := 7_eco
+$(Q_ROUND2): export ECO_MARKERS := 7_1_eco_drc.rpt
+$(T_ROUND): export ECO_CLOCK_PAD :=
+$(T_ROUND): export ECO_LAYER_ADJUSTMENT :=
+$(T_ROUND): export ECO_MAX_WIRE :=
+$(T_ROUND): export ECO_REROUTE  := incremental
+$(T_ROUND): export ECO_SOURCE   := 6_final
+$(T_ROUND): export ECO_STEM     := 7_eco
 
-ECO_SCRIPTS := flow/eco.tcl flow/direct_branches.tcl flow/clock_pad.tcl $(ECO_EDITS)
+ECO_SCRIPTS := flow/eco.tcl flow/detail_route.tcl flow/direct_branches.tcl flow/clock_pad.tcl \
+    $(ECO_EDITS)
+MARKER_SCRIPTS := flow/eco_markers.tcl flow/detail_route.tcl
 
-$(Q)/7_1_eco.odb: $(Q)/6_final.odb $(Q)/6_final.spef $(ECO_SCRIPTS)
+$(Q)/7_1_eco_droute.odb: $(Q)/6_final.odb $(Q)/6_final.spef $(ECO_SCRIPTS)
 	$(call run,$(backend_openroad) flow/eco.tcl,$(Q)/7_1_eco.log)
+
+$(Q)/7_1_eco.odb: $(Q)/7_1_eco_droute.odb $(MARKER_SCRIPTS)
+	$(call run,$(backend_openroad) flow/eco_markers.tcl,$(Q)/7_1_eco_markers.log)
 
 # The first round's result is extracted for the second (functional mode).
 $(Q)/7_1_final.odb: export FINISH_SOURCE := 7_1_eco
@@ -265,11 +276,14 @@ $(Q)/7_1_final.odb: $(Q)/7_1_eco.odb flow/finish.tcl
 
 $(Q)/7_1_final.spef: $(Q)/7_1_final.odb ;
 
-$(Q)/7_eco.odb: $(Q)/7_1_final.odb $(Q)/7_1_final.spef $(ECO_SCRIPTS)
+$(Q)/7_eco_droute.odb: $(Q)/7_1_final.odb $(Q)/7_1_final.spef $(ECO_SCRIPTS)
 	$(call run,$(backend_openroad) flow/eco.tcl,$(Q)/7_eco.log)
 
-$(T)/7_eco.odb: $(T)/6_final.odb $(T)/6_final.spef $(ECO_SCRIPTS)
+$(T)/7_eco_droute.odb: $(T)/6_final.odb $(T)/6_final.spef $(ECO_SCRIPTS)
 	$(call run,$(backend_openroad) flow/eco.tcl,$(T)/7_eco.log)
+
+$(LEVELS:%=%/7_eco.odb): %/7_eco.odb: %/7_eco_droute.odb $(MARKER_SCRIPTS)
+	$(call run,$(backend_openroad) flow/eco_markers.tcl,$*/7_eco_markers.log)
 
 $(LEVELS:%=%/7_final.odb): export FINISH_SOURCE := 7_eco
 $(LEVELS:%=%/7_final.odb): export FINISH_STEM   := 7_final

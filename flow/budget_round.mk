@@ -38,7 +38,7 @@ $(BUDGET_ROUND)/quadrant_clock.tcl: $(Q)/7_final.v $(Q)/7_final.spef scripts/qua
 # 1 ps on run 43) and for the extraction of the nets that it changes.
 $(BUDGET_ROUND)/7_eco.odb: export SETUP_MARGIN := 25
 $(BUDGET_ROUND)/7_eco.odb: $(T)/7_1_final.odb $(T)/7_1_final.spef flow/eco.tcl \
-		flow/eco_budget_hold.tcl scripts/quadrant_budgets.tcl $(QUADRANT_SIGNOFF_SDC) \
+		$(MARKER_SCRIPTS) flow/eco_budget_hold.tcl scripts/quadrant_budgets.tcl $(QUADRANT_SIGNOFF_SDC) \
 		$(BUDGET_ROUND)/quadrant_clock.tcl
 	@mkdir -p $(@D)
 	ln -sf ../7_1_final.odb $(@D)/6_final.odb
@@ -46,6 +46,8 @@ $(BUDGET_ROUND)/7_eco.odb: $(T)/7_1_final.odb $(T)/7_1_final.spef flow/eco.tcl \
 	$(call run,OUT_DIR=$(BUDGET_ROUND) RUNS_DIR=$(BUDGET_ROUND) ECO_EDITS=flow/eco_budget_hold.tcl \
 	    QUADRANT_BUDGET_SDC=$(QUADRANT_SIGNOFF_SDC) QUADRANT_CLOCK=$(BUDGET_ROUND)/quadrant_clock.tcl \
 	    BUDGET_HOLD_MARGIN=4 $(backend_openroad) flow/eco.tcl,$(BUDGET_ROUND)/7_eco.log)
+	$(call run,OUT_DIR=$(BUDGET_ROUND) RUNS_DIR=$(BUDGET_ROUND) ECO_STEM=7_eco \
+	    $(backend_openroad) flow/eco_markers.tcl,$(BUDGET_ROUND)/7_eco_markers.log)
 
 # The top's final database is the budget round's
 $(T)/7_final.odb: export FINISH_SOURCE := budget_round/7_eco
@@ -62,7 +64,7 @@ $(T)/7_final.odb: $(BUDGET_ROUND)/7_eco.odb
 BUDGET_TRIAL := $(T)/budget_trial
 
 trial_inputs := $(T)/7_1_final.odb $(T)/7_1_final.spef $(BUDGET_ROUND)/quadrant_clock.tcl \
-    flow/eco.tcl flow/eco_budget_hold_pins.tcl scripts/quadrant_budgets.tcl $(QUADRANT_SIGNOFF_SDC)
+    flow/eco.tcl $(MARKER_SCRIPTS) flow/eco_budget_hold_pins.tcl scripts/quadrant_budgets.tcl $(QUADRANT_SIGNOFF_SDC)
 
 $(BUDGET_TRIAL)/7_eco.odb: export SETUP_MARGIN := 25
 $(BUDGET_TRIAL)/7_eco.odb: STALE_CHECK
@@ -76,7 +78,10 @@ $(BUDGET_TRIAL)/7_eco.odb: STALE_CHECK
 	    OUT_DIR=$(BUDGET_TRIAL) RUNS_DIR=$(BUDGET_TRIAL) ECO_EDITS=flow/eco_budget_hold_pins.tcl \
 	    QUADRANT_BUDGET_SDC=$(QUADRANT_SIGNOFF_SDC) QUADRANT_CLOCK=$(BUDGET_ROUND)/quadrant_clock.tcl \
 	    BUDGET_HOLD_MARGIN=4 $(backend_openroad) flow/eco.tcl > $(@D)/7_eco.log 2>&1 \
-	    || { tail -n 30 $(@D)/7_eco.log; echo "failed, see $(@D)/7_eco.log"; exit 1; }
+	    || { tail -n 30 $(@D)/7_eco.log; echo "failed, see $(@D)/7_eco.log"; exit 1; }; \
+	    OUT_DIR=$(BUDGET_TRIAL) RUNS_DIR=$(BUDGET_TRIAL) ECO_STEM=7_eco \
+	    $(backend_openroad) flow/eco_markers.tcl > $(@D)/7_eco_markers.log 2>&1 \
+	    || { tail -n 30 $(@D)/7_eco_markers.log; echo "failed, see $(@D)/7_eco_markers.log"; exit 1; }
 
 $(BUDGET_TRIAL)/7_final.odb: export OUT_DIR       := $(BUDGET_TRIAL)
 $(BUDGET_TRIAL)/7_final.odb: export RUNS_DIR      := $(BUDGET_TRIAL)

@@ -87,8 +87,14 @@ foreach inst [$block getInsts] {
 
 # A round that routes every net again (ECO_REROUTE full) needs no
 # incremental route: its global route starts afresh after the edits.
-set full_reroute [expr {$::env(ECO_REROUTE) eq "full"}]
-set guide_reroute [expr {$::env(ECO_REROUTE) eq "guides"}]
+# Without ECO_REROUTE (the top's budget round) the changed nets are rerouted
+# incrementally.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "incremental"}]
+if {$reroute ni {full guides incremental}} {
+    error "ECO_REROUTE is $reroute, not full, guides or incremental"
+}
+set full_reroute [expr {$reroute eq "full"}]
+set guide_reroute [expr {$reroute eq "guides"}]
 set adjustment [expr {[info exists ::env(ECO_LAYER_ADJUSTMENT)] && $::env(ECO_LAYER_ADJUSTMENT) ne ""
     ? $::env(ECO_LAYER_ADJUSTMENT) : $::env(LAYER_ADJUSTMENT)}]
 # A round that keeps the guides (ECO_REROUTE guides) destroys every signal
@@ -307,75 +313,12 @@ if {$full_reroute} {
     }
 }
 
-# The router can stop on a pin of an untouched net that the new cells next
-# to it leave without an access point (DRT-1231, on a scan enable pin in
-# run 27). That net's wires are destroyed and the route runs again, for at
-# most three such rounds.
-proc pin_net {block name} {
-    set slash [string last / $name]
-    set inst_name [string range $name 0 [expr {$slash - 1}]]
-    # The router prints the database's name, whose brackets are escaped
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-        return "NULL"
-    }
-    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL"} {
-        return "NULL"
-    }
-    return [$iterm getNet]
-}
-
-# A full reroute runs as many passes as the route stage; nets with markers
-# left after them are routed again on their own below.
+# A full reroute runs as many passes as the route stage; markers left after
+# them are cleared in the next stage (flow/eco_markers.tcl).
+source flow/detail_route.tcl
 set iterations [expr {$full_reroute || $guide_reroute ? $::env(DETAIL_ITERATIONS) : $::env(ROUTE_ITERATIONS)}]
-for {set round 1} {1} {incr round} {
-    if {![catch {tee -file $out_dir/${stem}_droute.log [list detailed_route \
-            -output_drc $out_dir/${stem}_drc.rpt -droute_end_iter $iterations \
-            -verbose 1]} message]} {
-        break
-    }
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} \
-        "$message\n[exec cat $out_dir/${stem}_droute.log]"]
-    if {$round > 3 || [llength $pins] == 0} {
-        error $message
-    }
-    foreach {match pin} $pins {
-        set net [pin_net $block $pin]
-        if {$net eq "NULL"} {
-            error "DRT-1231 on $pin, whose net was not found"
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "No access point at $pin: net [$net getName] routed again"
-    }
-}
-
-# Markers left after the passes are cleared by a second detailed route that
-# keeps every wire, as the incremental round of run 53 cleared the route
-# stage's seven. Routing the nets with markers again from scratch instead
-# went from 18 violations to 145 and back to 21 in 38 passes (run 62) and
-# left 7 to 10 in the whole-block rounds (runs 55 to 57). The database
-# before that route is kept as ${stem}_droute.odb.
-set first_markers 0
-if {($full_reroute || $guide_reroute) && [file exists $out_dir/${stem}_drc.rpt]} {
-    set first_markers [regexp -all -line {^violation type:} [exec cat $out_dir/${stem}_drc.rpt]]
-    if {$first_markers > 0} {
-        puts "Route markers after the round's detailed route: $first_markers, routed again keeping every wire"
-        write_db $out_dir/${stem}_droute.odb
-        tee -file $out_dir/${stem}_droute_markers.log [list detailed_route \
-            -output_drc $out_dir/${stem}_drc.rpt -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1]
-    }
-}
-
-regsub {^BUFx2} $::env(DRIVER_CELL) {} flavour
-filler_placement [list FILLER$flavour FILLERxp5$flavour]
-check_placement -verbose
-global_connect
+file delete -force $out_dir/${stem}_drc.rpt
+route_in_detail $block $iterations $out_dir/${stem}_drc.rpt $out_dir/${stem}_droute.log
 
 # --------------------------------------------------------------------------
 # Record
@@ -387,11 +330,7 @@ if {[file exists $out_dir/${stem}_drc.rpt]} {
 }
 set file [open $::env(RUNS_DIR)/${design}_[string map {7_eco eco 7_1_eco eco1} $stem]_round.txt w]
 puts $file "Cells before [dict size $cells], after [llength [$block getInsts]]"
-if {$full_reroute || $guide_reroute} {
-    puts $file "Nets rerouted $changed, detailed route violations $first_markers after the round's passes and $markers after the route that keeps every wire"
-} else {
-    puts $file "Nets rerouted $changed and [llength $marked] with route markers, detailed route violations $markers"
-}
+puts $file "Nets rerouted $changed and [llength $marked] with route markers, detailed route violations $markers"
 if {$guide_reroute && [info exists guide_fallback]} {
     puts $file "Nets routed again globally and in detail $unrouted (the incremental route against the kept guides failed: $guide_fallback)"
 } elseif {$guide_reroute} {
@@ -400,4 +339,5 @@ if {$guide_reroute && [info exists guide_fallback]} {
 puts $file "Elapsed [expr {[clock seconds] - $start}] s"
 close $file
 
-write_db $out_dir/$stem.odb
+# Fillers and the markers' second route follow in flow/eco_markers.tcl
+write_db $out_dir/${stem}_droute.odb
