@@ -519,15 +519,122 @@ along its guide. Trials on the way:
   round exists. The whole-block rounds of runs 55 to 57 had ended their own
   marker reroutes at 7 to 10.
 
-15. Not run
+15. The second round extracted, and a marker route that keeps every wire (runs 63 to 66)
+-----------------------------------------------------------------------------------------
+
+Every marker of the quadrant's routes since run 51 lies at the left or
+right edge of an SRAM of bank 3 or bank 5 (x = 56.5, 64.7 and 96.6 um), on
+M4 or M3: wires of other nets that end in the 76 nm between a pin (24 nm
+squares on M4 at a pitch of 144 nm) and the macro's M4 obstruction, which
+begins 0.1 um inside its edge, or that short to the pins. The logic to the
+left of bank 3's SRAMs (the lane port's write stages) and the gates, delay
+cells and hold buffers beside its pins fill that corner. The route stage
+left 7 such markers, and the incremental ECO round of run 53, which kept
+the wires of every untouched net, cleared them (0 after 11 passes). Runs
+63 and 65 therefore try a second detailed route that keeps every wire in
+place of the reroute of the nets with markers (commits 46236bb and
+2d8462f: flow/eco_markers.tcl, a stage of its own after flow/eco.tcl,
+which now writes ``<stem>_droute.odb``).
+
+- Run 63 (scratch, six threads, on run 62's first-round database with its
+  10 markers): the first pass read 37 violations, and the second stopped
+  at DRT-1231 (a register's SE pin without access point). The route that
+  keeps every wire now has the retry of the round's own route
+  (flow/detail_route.tcl).
+- Run 65 (``make``, six threads, commit 46236bb, in the second build
+  folder from run 62's first round): the second round repeated run 62's
+  exactly up to the end of its 20 passes (17 delay cells, 64 repeaters,
+  319 hold buffers, 945 nets routed globally against the guides, 18
+  violations). Its route that kept every wire, in the same session, read
+  36 violations after its first pass and 30 after its fifth, and was
+  stopped so that the stage could run on its own from the database that
+  the round had kept; started again there (commit 2d8462f), its first pass
+  read 71, and it stood at 29 after its seventh, 9 after its 14th and 6
+  from its 28th to its 53rd, whose stubborn-tile pass was still running 17
+  minutes in when this record was written; no finished database of the
+  round exists yet. The 18 left by the round's passes lay at the edges of the
+  SRAMs of banks 3 and 5; where the 6 lie is not known until the route ends.
+- The round's database before that route, extracted in a scratch session
+  with the flow's finish script (functional mode), reads setup -40.3 ps at
+  SS and +93.4 ps at FF, hold +16.5 ps at SS and +5.5 ps at FF. The repair
+  had read +4.9 ps of setup on its estimate (section 14), so keeping the
+  guides did not keep setup either: it fell by 45 ps, as the whole-block
+  reroutes had by some 60 ps.
+
+With the sign-off constraints (scripts/worst_paths.tcl by hand on that
+extracted database, SS), the worst setup path is the bank-setting gate's
+enable, -40.2 ps (excerpt in runs/ilv_quadrant_eco2_run65.txt)::
+
+    set_bank_active[2] (in)  470.0 ps after the clock of a reference register at 334.3 ps
+    three hold buffers (hold11319, hold6318, hold11320)    92.8 ps
+    input buffer input453                                  29.0 ps
+    two OR4x1 (_2103_, _2104_)                            136.3 ps
+    g_bank_setting[0].u_gate.u_icg/ENA at 1080.7 ps, required 1040.5 ps
+    (the gate's clock at 225.0 ps, its setup 45.4 ps, uncertainty 27 ps)
+
+The enable of the first bank-setting stage is ``|set_bank_active`` (an
+input of the quadrant, ``ilv_quadrant``), since the setting arrives with it
+two cycles ahead of its use, so finding 2's registered enable does not fit
+that stage; its gate is clocked early, near the tree's root, and the hold
+buffers on the input port (from earlier rounds) sit on the same path.
+The other misses of the flow's report are the input ``pass_window`` to
+``u_control/offset_deinterleaved_reg`` (-40.3 ps against the flow's budget
+of 470 ps; the sign-off budget of the pass controls is 430 ps, which
+leaves it near zero) and register paths from ``u_control`` into the banks
+and lane units (-26.9 ps from ``column_s10[4]`` to bank 5's
+``read_offset_q[9]``, launch clock 330.4 ps, capture 271.6 ps): the
+padding window of 50 ps below the latest sink leaves up to about 60 ps of
+skew between gated branches, and these paths have it against them.
+
+Run 64 routed the top from run 54's global route (``make``, eight
+threads, commit 1d8cb80, on run 53's quadrant views): one marker (an
+end-of-line keep-out on M4 between two switch lines) after 24 passes and
+68 minutes; its extracted database (6_final) reads setup -28.2 ps at SS and
+hold -20.0 ps at FF on those views. Run 66 is the top's ECO round
+(``make``, eight threads, commit 2d8462f) on views written by hand, one
+corner a session, from run 65's extracted database before its marker
+route (registers 270.1 to 320.6 ps behind the quadrant's clock pin at SS,
+161.9 to 203.6 ps at FF). It added one direct branch, 40 buffers and 60
+resized cells in its slew and load repair, 109 resized cells and 45
+buffers in its setup repair and 39 hold buffers, rerouted 739 nets and the one
+with the marker, and routed clean (0 violations after 7 passes; 3,212 s).
+Its finished first round (7_1_final, flow report,
+runs/jerboa_ilv_eco1_run66.txt) reads:
+
+===============  ========  ========  ========
+Mode             Setup SS  Setup FF  Hold FF
+===============  ========  ========  ========
+func             +6.3 ps   +220.7    +1.5 ps
+shift            +26.0 ps  +439.3    +1.5 ps
+===============  ========  ========  ========
+
+Its hold at SS is +24.4 ps in both modes. The top's budget round and its
+final database were not run, since they read the routed quadrant's final
+netlist and parasitics. These are the top's figures on the views of a
+quadrant that misses setup, not sign-off ones.
+
+``signoff run --only power -D stage=7_1_final`` on that round read 297.05
+mW under the workload (runs/jerboa_ilv_power_run66.txt), against 307.03 mW
+in release 1.0 and the 290 mW of target 2: 265.26 mW in macros, 31.79 mW
+in the spine's cells. The top counts each quadrant at the 64.3 mW of its
+configuration (the quadrant's cells and the requirements' SRAM figures of
+2.5 mW a 128x64 and 1.0 mW a 32x46). For the gated quadrant that sum is
+unchanged: run 53's 98.31 mW less its 77.00 mW of SRAM pins plus the 43 mW
+of SRAM figures is 64.3 mW, since the gating saves SRAM clock-pin power,
+which the top's figure replaces by the requirements' figures, and the
+quadrant's cells draw 21.3 mW as in release 1.0. The 10 mW that target 2
+shows are the spine's own, and it misses by 7.05 mW.
+
+16. Not run
 -----------
 
-The sign-off runs of the gated layouts, the top's routing and ECO rounds,
-the flat timing and skew checks, the power breakdown after gating, the
-worst-path excerpts of the gated design, and the budget set of the new
-boundary. Targets 1, 2 and 6 are therefore not measured, target 5 only on
-views. The quadrant's round with the settings of run 56 has not been run by
-``make`` (run 56 ran them from a scratch copy of flow/eco.tcl), and no top
-has been built on a padded quadrant. The clock delay cells sit in the
-quadrant's ECO round, not at its tree step, so the route stage's timing
-does not yet see them.
+The sign-off runs of the gated layouts (only the power group ran, on run
+53's quadrant and run 66's top), the top's budget round and final database,
+the flat timing and skew checks on gated layouts, the power breakdown after
+gating, the worst-path excerpts of the gated design under runs/, and the
+budget set of the new boundary. Target 6 is therefore not measured, target
+5 only on views, targets 1 and 2 only on layouts that miss timing. The
+quadrant's clock delay cells sit in its ECO rounds, not at its tree step, so
+the route stage's timing does not yet see them. A registered enable for the
+first bank-setting stage, or no gate on it (12 flops), and a narrower
+padding window have not been tried.

@@ -46,7 +46,7 @@ signed off.
 | Target of release 1.1 | Value | Measured | Run |
 |---|---|---|---|
 | `ilv_quadrant` power under the workload | at most 127 mW | 98.314 mW on run 53's final layout (`signoff run --only power`, runs/ilv_quadrant_power_run53.txt), against 182.05 mW in release 1.0 and about 99 mW expected (specification, section 12.4); that layout misses setup, so the figure is not yet a signed-off one | 53 |
-| `jerboa_ilv` power under the workload | at most 290 mW | 307.03 mW in release 1.0; not measured on a gated top | 45 |
+| `jerboa_ilv` power under the workload | at most 290 mW | 297.05 mW on the gated top after its first ECO round (`signoff run --only power -D stage=7_1_final`, runs/jerboa_ilv_power_run66.txt), against 307.03 mW in release 1.0; the top counts each quadrant at 64.3 mW (its cells and the requirements' SRAM figures), the same for the gated quadrant as for release 1.0, so the 10 mW come from the spine; missed by 7.05 mW, and not a signed-off figure | 66 |
 | SRAM ports clocked through a gate on their own access | every port at both levels | 38 of 38 in the quadrant and 5 of 5 at the top, at synthesis (`make check-gating`, runs/gating_synth.txt) | 48 |
 | flops behind a clock gate | at least 70% of each level | 92.0% of 5,568 in the quadrant, 74.5% of 5,022 at the top, at synthesis | 48 |
 | latest `clk` arrival at a register or SRAM clock pin | at most 480 ps at SS, skew within 100 ps | 490.9 ps at SS at the top's tree step, from the trunk's 181.8 ps to the quadrant pins and the routed quadrant's insertion delay of 309.1 ps in its view (run 54), against 715 ps in release 1.0; missed, listed in signoff/pending; flat timing not run | 54 |
@@ -72,9 +72,15 @@ left setup at -52.6 ps at SS, hold at -9.4 ps at FF and 10 route markers,
 with the quadrant's register clock pins within 53.8 ps of each other
 (runs/records/clock_gating.rst, sections 11 to 13). The quadrant's ECO now
 runs two rounds: run 56's, then one that keeps the first one's global-route
-guides and routes only its changed nets globally (run 62, section 14: its
-estimate read +4.9 ps of setup, and its route still had 21 violations
-when the work stopped, so no extracted figure exists). No gated layout is
+guides and routes only its changed nets globally, and a stage of its own
+then routes once more, keeping every wire, where markers are left (runs 62
+and 65, sections 14 and 15). Run 65's second round read +4.9 ps of setup on
+its estimate and -40.3 ps at SS once extracted (hold met: +5.5 ps at FF);
+its worst sign-off path is the first bank-setting gate's enable, driven from
+the input `set_bank_active` through hold buffers and an OR tree, and its
+marker route stood at 6 markers after 53 of its 64 passes (the 18 before it lay at the edges of the SRAMs of banks 3 and 5). The gated top is routed
+clean and, after its first ECO round on views of that quadrant, reads setup
++6.3 ps at SS, hold +1.5 ps at FF and 297.05 mW (run 66). No gated layout is
 signed off, `make signoff` on main does not give a signed-off layout, and
 the figures of the first table are release 1.0's. signoff/pending lists what is open. Release 1.0 is built from commit
 21e93f5. The rest of this section describes release 1.0.
