@@ -106,7 +106,7 @@ No.  Commit       Level, stage        WNS ps   TNS ps    Hold ps   Overfl.  DRC 
 62   1d8cb80 (8)  quadrant, ECO 2     +4.9 e   n/a       +8.0 e    37       18        n/a    n/a        clock_gating.rst
 63   46236bb (9)  quadrant, ECO 1     n/a      n/a       n/a       n/a      37        n/a    n/a        clock_gating.rst
 64   1d8cb80 (9)  top, route          -28.2    -52.6     -20.0     0        1         79.0%  77,009     clock_gating.rst
-65   2d8462f (9)  quadrant, ECO 2     -40.3    -503.4    +5.5      37       6         64.0%  11,091     clock_gating.rst
+65   2d8462f (9)  quadrant, ECO 2     -40.3    -503.4    +5.5      37       5         64.0%  11,091     clock_gating.rst
 66   2d8462f (9)  top, ECO 1          +6.3     0.0       +1.5      0        0         79.0%  77,029     clock_gating.rst
 ===  ===========  ==================  =======  ========  ========  =======  ========  =====  =========  =====================
 
@@ -243,8 +243,9 @@ from run 54's global route (detailed route, fill and extraction, on run 53's
 quadrant views). Run 65 is ``make`` at six threads of the quadrant's second
 round from run 62's first: its WNS, TNS and hold (FF) come from a scratch
 extraction of the round's database before its marker route (flow report
-script, functional mode), and its DRC column gives the violations after that
-route. Run 66 is ``make`` at eight threads of the top's first ECO round on
+script, functional mode), and its DRC column gives the violations of that
+route after its 54th pass, when the table was written (the route was still
+running). Run 66 is ``make`` at eight threads of the top's first ECO round on
 quadrant views written by hand from that scratch extraction; its figures are
 the flow's report of the finished round (7_1_final), and ``signoff run
 --only power -D stage=7_1_final`` on it read 297.05 mW.

@@ -550,8 +550,8 @@ which now writes ``<stem>_droute.odb``).
   stopped so that the stage could run on its own from the database that
   the round had kept; started again there (commit 2d8462f), its first pass
   read 71, and it stood at 29 after its seventh, 9 after its 14th and 6
-  from its 28th to its 53rd, whose stubborn-tile pass was still running 17
-  minutes in when this record was written; no finished database of the
+  from its 28th to its 53rd (that stubborn-tile pass alone took 47
+  minutes) and 5 after its 54th, when this record was written; no finished database of the
   round exists yet. The 18 left by the round's passes lay at the edges of the
   SRAMs of banks 3 and 5; where the 6 lie is not known until the route ends.
 - The round's database before that route, extracted in a scratch session

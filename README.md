@@ -78,7 +78,7 @@ and 65, sections 14 and 15). Run 65's second round read +4.9 ps of setup on
 its estimate and -40.3 ps at SS once extracted (hold met: +5.5 ps at FF);
 its worst sign-off path is the first bank-setting gate's enable, driven from
 the input `set_bank_active` through hold buffers and an OR tree, and its
-marker route stood at 6 markers after 53 of its 64 passes (the 18 before it lay at the edges of the SRAMs of banks 3 and 5). The gated top is routed
+marker route stood at 5 markers after 54 of its 64 passes (the 18 before it lay at the edges of the SRAMs of banks 3 and 5). The gated top is routed
 clean and, after its first ECO round on views of that quadrant, reads setup
 +6.3 ps at SS, hold +1.5 ps at FF and 297.05 mW (run 66). No gated layout is
 signed off, `make signoff` on main does not give a signed-off layout, and
