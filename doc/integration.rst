@@ -538,6 +538,4 @@ the budget set of the new boundary are open. Until a gated layout is signed
 off, the views of this document and of views/ are those of release 1.0.
 
 The timing, power and drop figures rest on the SRAMs' typical-only views and
-are estimates. The drop at the top rests on the bump plan of section 6. The
-register crossing relies on the ``clk`` period staying under the ``reg_clk``
-period.
+are estimates. The drop at the top rests on the bump plan of section 6.

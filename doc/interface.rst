@@ -24,7 +24,8 @@ Port            Type       Description
 ==============  =========  ======================================================
 ``clk``         input      main clock, 888 ps (1.125 GHz)
 ``rst_n``       input      main reset, active low, asynchronous assertion
-``reg_clk``     input      register port clock, 4.0 ns, asynchronous to ``clk``
+``reg_clk``     input      register port clock, 4.0 ns, asynchronous to ``clk``,
+                           with a period longer than the ``clk`` period
 ``reg_rst_n``   input      register port reset, active low, asynchronous assertion
 ==============  =========  ======================================================
 
@@ -53,14 +54,18 @@ Port                  Direction   Width  Description
 
 Both outputs are driven straight from registers. Both inputs are sampled by
 registers at the next edge. While ``lane_rd_valid`` is low, ``lane_rd_data``
-carries a zero word in that lane, except at the edges of a main reset and the
-few after it, when a word already in flight may still appear.
+carries a zero word in that lane, except that a word already in flight may
+still appear from the first ``clk`` edge after ``rst_n`` falls. From the sixth
+``clk`` edge after the main domain leaves reset (section 6.4) the zero word holds
+again. In a write pass, ``lane_rd_data`` carries the zero word.
 
 2.2 Command port
 ----------------
 
 The command port runs on ``clk`` with a valid/ready handshake. A command is
 accepted at an edge at which ``cmd_valid`` and ``cmd_ready`` are both high.
+``cmd_valid`` may fall before the command is accepted, and only a command
+presented at an accepting edge is taken.
 
 ====================  ==========  =====  ================================================
 Port                  Direction   Width  Description
@@ -162,18 +167,19 @@ is accepted like any other, issues no step and completes in its turn with
 A pass works on one array of P times W elements. Element e of the array is
 stored in bank e div W at bank offset ``base`` + (e mod W), taken modulo 1,024.
 At step t (0 to W-1) lane l (0 to P-1) receives the element listed below. Lanes
-and banks at or above P take no part in the pass.
+at or above P take no part in the pass, nor do banks at or above P, or at or
+above 2P in a channel deinterleave over 512 values.
 
 ========================  =========== =========================================================
 Mode                      Order       Element for lane l at step t
 ========================  =========== =========================================================
-any                       natural     e = l*W + t
+any but deinterleave      natural     e = l*W + t
 QPP                       interleaved e = pi(l*W + t), pi(i) = (f1*i + f2*i*i) mod K, K = P*W
 ARP                       interleaved e = pi(l*W + t), the 802.16 CTC second step, N = P*W
 LDPC                      interleaved for table entry n: e = (l*W + t + s_n) mod Z, Z = P*W,
                                       at offset ``base`` + c_n + (e mod W)
 polar                     interleaved e = bitrev_m(t*P + l), N = P*W = 2^m
-channel deinterleave      interleaved lane l's own block, section 3.4
+channel deinterleave      both        lane l's own block, section 3.4
 ========================  =========== =========================================================
 
 The ARP permutation is pi(j) = (P0*j + 1 + Q(j mod 4)) mod N with Q(0) = 0,
@@ -192,8 +198,10 @@ natural order too.
 
 The QPP and ARP recursions take their parameters from the recursion registers
 (section 4.2), in a split form that the controller computes once per code. A
-value v is taken modulo K (N for ARP) and split as (v div W, v mod W). The
-registers are set as follows.
+value v is taken modulo K (N for ARP) and split as (v div W, v mod W). Offset
+parts must be below W and bank parts below P, in every recursion register (A, B
+and C count as bank parts) and in the shift of a table entry (section 4.3).
+Other values give undefined elements. The registers are set as follows.
 
 =================  =================================  =======================================
 Register           QPP                                ARP
@@ -230,10 +238,10 @@ interleaved order, the deinterleaved index
 which is the inverse of the two-step 802.16 channel interleaver. N must be a
 multiple of 16s, as every 802.16 block is, because for other N neither map is a
 permutation. An interleaved pass with ``DIL_S`` 0, or with N not a multiple of
-16, runs in natural order. A block is written in natural order by a write pass into one
-half of the bank (``base`` 0 or 512) while the last block is read in interleaved
-order from the other half by the next read pass, which is the ping-pong use of
-the two halves.
+16, runs in natural order. A block is written in interleaved order by a write
+pass, received value j to offset k, into one half of the bank (``base`` 0 or
+512), while the last block is read in natural order from the other half by the
+next read pass.
 
 3.5 Active lanes
 ----------------
@@ -257,16 +265,21 @@ Unlisted addresses are reserved.
 Address        Name                    Access  Description
 =============  ======================= ======  ==============================================
 0x000          ``ID``                  R       0x494C5631
-0x001          ``STATUS``              R       bit 0 pass running, bit 1 command queued,
-                                               bit 2 LDPC table locked
-0x002          ``FLAG_COUNT``          R/W     flagged steps since reset, 16 bits; a write
-                                               clears it
-0x003          ``PASS_COUNT``          R/W     passes completed since reset, 16 bits; a write
-                                               clears it
-0x004          ``ERROR_COUNT``         R/W     commands ended with ``cmd_error``, 16 bits; a
-                                               write clears it
-0x005          ``COLLISION_COUNT``     R/W     bank row collisions since reset, 16 bits; a
-                                               write clears it
+0x001          ``STATUS``              R       bit 0 pass running, from edge R0 - 22 of a
+                                               pass to the edge at which its ``cmd_done``
+                                               rises (section 6.2), bit 1 command queued,
+                                               from the edge that accepts a command until
+                                               it leaves the queue (section 6.3), bit 2
+                                               LDPC table locked (section 4.3)
+0x002          ``FLAG_COUNT``          R/W     flagged steps since reset, 16 bits, wrapping,
+                                               cleared by a write
+0x003          ``PASS_COUNT``          R/W     valid commands completed since reset, failed
+                                               ones included, 16 bits, wrapping, cleared by
+                                               a write
+0x004          ``ERROR_COUNT``         R/W     commands ended with ``cmd_error``, 16 bits,
+                                               wrapping, cleared by a write
+0x005          ``COLLISION_COUNT``     R/W     bank row collisions since reset, 16 bits,
+                                               wrapping, cleared by a write
 0x010          ``REC_START``           R/W     bits 12:0 offset, bits 20:16 bank
 0x011          ``REC_STEP``            R/W     bits 12:0 offset, bits 20:16 bank
 0x012          ``REC_STEP2``           R/W     bits 12:0 offset, bits 20:16 bank
@@ -279,7 +292,7 @@ Address        Name                    Access  Description
 Unused bits read as 0 and are ignored on writes. A write to ``ID`` or
 ``STATUS``, and any access to a reserved address, ends with ``reg_error`` and has
 no effect; a read of a reserved address returns 0. Every register but the table
-is reset by ``rst_n``.
+is reset to 0 by ``rst_n``.
 
 4.2 Parameter copy
 ------------------
@@ -301,12 +314,14 @@ Bits    Field
 8:0     shift offset part, s mod W
 13:9    shift bank part, s div W
 23:14   column offset c, added to ``base``
-31:24   ignored
+31:24   read as 0, ignored on writes
 ======  =====================================================================
 
-The table is not reset. An LDPC pass reads it while it runs, so any register
-access to the table while an LDPC command is queued or running ends with
-``reg_error`` and has no effect (``STATUS`` bit 2 shows this state).
+The table is not reset. An LDPC pass reads it while it runs, so the table is
+locked for any command whose ``mode`` field is 3, valid or not, from the edge
+that accepts it to the edge at which its ``cmd_done`` rises. A register access
+to the table while it is locked ends with ``reg_error`` and has no effect
+(``STATUS`` bit 2 shows the lock).
 
 5. Register handshake
 =====================
@@ -316,8 +331,11 @@ A master starts an access by raising ``reg_req`` with ``reg_write``,
 high. ``reg_ack`` is high for exactly one cycle, and ``reg_rdata`` and
 ``reg_error`` are valid in that cycle. The master then lowers ``reg_req`` for at
 least one cycle; the port starts no new access until it has sampled ``reg_req``
-low. An access takes a few ``reg_clk`` cycles, since it is performed in the
-``clk`` domain.
+low. An access is performed in the ``clk`` domain. At the rated clocks
+``reg_ack`` rises no later than the fifth ``reg_clk`` edge after the first edge
+at which the register side, out of reset, samples ``reg_req`` high. In the first
+access after either reset, and in an access that meets a main reset, it rises no
+later than the tenth such edge.
 
 6. Timing of a pass
 ===================
@@ -379,22 +397,29 @@ a read and a write of one bank row in one cycle       the read of that bank is d
 (bits 7:0 of the two offsets agree)                   no ``lane_rd_valid`` for the slot, the slot's
                                                       write-back does not happen,
                                                       ``COLLISION_COUNT`` increments and the command
-                                                      ends with ``cmd_error``
+                                                      ends with ``cmd_error``. A write pass does not
+                                                      read the banks, so its slots meet no row
 back-to-back passes on one array                      the later pass reads only after every write-back
                                                       of the earlier one, so it sees them all
-a command while a pass runs or drains                 queued (one deep); ``cmd_ready`` is low while the
-                                                      queue is full
+a command while a pass runs or drains                 queued (one deep); ``cmd_ready`` falls at the edge
+                                                      that accepts a command and rises at the edge at
+                                                      which that command leaves the queue: edge
+                                                      R0 - 19 of its pass (a + 4 when the fabric is
+                                                      idle), or the edge of an invalid command's
+                                                      ``cmd_done``
 ``lane_wr_valid`` low in a slot                       no write; the bank keeps its word
 ``lane_wr_valid`` high outside a slot, or on a lane   ignored
 at or above P, or during a read pass
-register access to the LDPC table while an LDPC       ``reg_error``, no effect
-command is queued or running
+register access to the LDPC table while it is         ``reg_error``, no effect
+locked (section 4.3)
 write of a recursion register while a command is      the queued or running command keeps its copy
 queued or running
 ``rst_n`` alone, in mid-traffic                       the running and queued commands are dropped
-                                                      without ``cmd_done``; writes in flight are lost;
-                                                      every register but the table is reset; the
-                                                      soft-bit bus keeps flowing
+                                                      without ``cmd_done``; writes in flight are lost,
+                                                      except those that reach the macros at the first
+                                                      ``clk`` edge after ``rst_n`` falls; every
+                                                      register but the table is reset; the soft-bit
+                                                      bus keeps flowing
 ``reg_rst_n`` alone, in mid-traffic                   passes continue untouched; an access in flight
                                                       may or may not take effect and gets no
                                                       ``reg_ack``

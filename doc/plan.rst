@@ -291,15 +291,20 @@ Port                   Dir   Width  Edge                        Description
 ``pass_rec_step``      in    18
 ``pass_rec_step2``     in    18
 ``pass_rec_lane``      in    15                                 A 4:0, B 9:5, C 14:10
-``pass_rec_period``    in    54                                 periods 1 to 3, 18 bits each
+``pass_rec_period``    in    54                                 period n in bits 18n-1 to
+                                                                18n-18, each as bank 17:13,
+                                                                offset 12:0
 ``pass_dil_s``         in    2
-``step_issue``         in    1      A-12                        a step is issued
+``step_issue``         in    1      A-12                        high in every slot of a pass,
+                                                                in consecutive cycles
 ``step_entry``         in    1      A-12                        LDPC: the step starts an entry
 ``step_entry_data``    in    24     A-12                        LDPC entry bits 23:0
 ``tag_bank``           out   40     A-9                         bank index of lane 8q+i at 5i
 ``tag_valid``          out   8      A-9                         lane takes part in the step
-``set_lane``           in    12     A-2                         write stages 0 to 2, bit 4k+j
-``set_bank``           in    12     A-2                         write stages 6 to 8, bit 4k+j
+``set_lane``           in    12     A-2                         bit 4k+j: switch 4q+j of write
+                                                                stage k
+``set_bank``           in    12     A-2                         bit 4k+j: switch 4q+j of write
+                                                                stage 6+k
 ``set_bank_active``    in    8      A-2                         banks 8q to 8q+7 active
 ``set_flag``           in    1      A-2                         step flagged
 ``rd_to_top``          out   136    A+2                         17 bits a position
@@ -1006,9 +1011,7 @@ The model also reaches one case that interface section 6.4 allows: a table
 write performed just before ``rst_n`` asserts can end with ``reg_error`` and
 still have taken effect. The counterexamples became testbench cases in
 ``test=latency``, ``test=hazards``, ``test=main_reset`` and
-``test=reset_edges``. The crossing rules 1 and 3 were checked by a
-phase-swept bench of the register port at ``clk`` periods up to 7 ns; they
-rely on the ``clk`` period staying under about twice the ``reg_clk`` period.
+``test=reset_edges``.
 
 13.2 Testbench
 --------------
