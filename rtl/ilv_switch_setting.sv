@@ -2,7 +2,9 @@
 // ilv_switch_setting.sv : self-routing, collision flag and middle replay
 // ============================================================================
 
-module ilv_switch_setting (
+module ilv_switch_setting
+    import ilv_pkg::*;
+(
     input  logic         clk,
     input  logic         scan_en,
     input  logic         reset_n,
@@ -21,6 +23,9 @@ module ilv_switch_setting (
     output logic [31:0]  set_bank_active,
     output logic         set_flag,
 
+    // One pulse for each flagged step
+    output logic         flag_event,
+
     // Settings to the middle network, and whether any of their bits is set
     output logic [47:0]  middle_read,
     output logic [47:0]  middle_write,
@@ -33,6 +38,10 @@ module ilv_switch_setting (
     localparam int TAIL_DELAY   = 5;    // A+3+L to A+7+L
     localparam int FIRST_DELAY  = 15;   // pass_start at A-13 to the line input at A+2
     localparam int LATENCY_TAP  = 11;   // A-1, before a following pass can start
+    localparam int FIRST_TAP    = 7;    // A-5, first slot of the pass in the routed stage
+
+    // Slots of a step
+    localparam int STEP_SLOTS   = 32 / RECURSION_UNITS;
 
     // Every group below is clocked through a gate that opens while its input
     // or its own content is busy (a valid word, a set bit). A step without a
@@ -251,6 +260,9 @@ module ilv_switch_setting (
     logic        set_busy;
     logic        return_clk;
     logic        set_clk;
+    logic        set_step_flag;
+    logic        set_step_mask;
+    logic        set_step_open;
 
     for (genvar q = 0; q < 4; q++) begin : g_quadrant
         for (genvar k = 0; k < 3; k++) begin : g_stage
@@ -266,9 +278,12 @@ module ilv_switch_setting (
         .gated_clk   (return_clk)
     );
 
+    // A step's flag reaches both of its slots, so the set group also loads
+    // an even slot without a valid word whose odd slot has one, and stays
+    // busy for one more edge after it takes a flag.
     ilv_clock_gate u_set_gate (
         .clk         (clk),
-        .enable      (return_busy | set_busy | ~reset_q),
+        .enable      (return_busy | set_busy | set_step_open | ~reset_q),
         .test_enable (scan_en),
         .gated_clk   (set_clk)
     );
@@ -299,10 +314,61 @@ module ilv_switch_setting (
         end else begin
             set_lane        <= return_lane;
             set_bank        <= return_bank;
-            set_bank_active <= return_active;
-            set_flag        <= return_flag;
-            set_busy        <= return_busy;
+            set_bank_active <= return_active & ~{32{set_step_mask}};
+            set_flag        <= set_step_flag;
+            set_busy        <= return_busy | set_step_flag;
         end
+    end
+
+    // ========================================================================
+    // Step flag over the slots of a step
+    // ========================================================================
+
+    logic [FIRST_DELAY-1:0] start_pipe;
+
+    if (STEP_SLOTS == 2) begin : g_step_pair
+
+        // The even slot of a step is in the return stage while its odd slot
+        // is in the routed stage, so both slots' flags and banks are compared
+        // at the edge that moves the even slot on. The odd slot takes the
+        // held result one edge later. These flops run on the free clock,
+        // because a step's flag can come from either slot.
+        logic slot_even;
+        logic pair_flag;
+        logic step_flag_held;
+        logic step_event;
+
+        assign pair_flag     = return_flag | routed_flag | (|(return_active & routed_valid));
+        assign set_step_flag = slot_even ? pair_flag : step_flag_held;
+        assign set_step_mask = set_step_flag;
+        assign set_step_open = slot_even & routed_busy;
+
+        // Slots of a pass follow each other without a gap, and every pass
+        // has an even number of them. The phase runs free between passes, so
+        // the slot ahead of a pass's first one is made odd, or it would pair
+        // with that slot and could raise a flag and an event of its own.
+        always_ff @(posedge clk) begin
+            if (!reset_q) begin
+                slot_even      <= 1'b0;
+                step_flag_held <= 1'b0;
+                step_event     <= 1'b0;
+            end else begin
+                slot_even      <= start_pipe[FIRST_TAP] | (~slot_even & ~start_pipe[FIRST_TAP-1]);
+                step_flag_held <= pair_flag;
+                step_event     <= slot_even & pair_flag;
+            end
+        end
+
+        assign flag_event = step_event;
+
+    end else begin : g_step_single
+
+        // Each slot is a step, and return_active is already masked
+        assign set_step_flag = return_flag;
+        assign set_step_mask = 1'b0;
+        assign set_step_open = 1'b0;
+        assign flag_event    = set_flag;
+
     end
 
     // ========================================================================
@@ -357,7 +423,6 @@ module ilv_switch_setting (
     // Replay to the write network, L + 6 after the read use
     // ========================================================================
 
-    logic [FIRST_DELAY-1:0] start_pipe;
     logic                   pass_first;
     logic [4:0]             replay_latency;
     logic                   start_clk;
