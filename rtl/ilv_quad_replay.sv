@@ -43,6 +43,8 @@ module ilv_quad_replay (
     logic [9:0]  address_stage [2][8];
     logic        first_setting;
     logic        first_address_stage;
+    logic [4:0]  line_latency;
+    logic        latency_clk;
 
     logic [39:0] address_line [2];
     logic [31:0] setting_line;
@@ -141,6 +143,24 @@ module ilv_quad_replay (
         end
     end
 
+    // The lines take L from a copy loaded with the first enable, because
+    // the pass copy of L is reloaded at the edge that samples the next
+    // pass_start. At 32 units that edge can be A+2, before the address
+    // lines take their first entry at A+3.
+    ilv_clock_gate u_latency_gate (
+        .clk         (clk),
+        .enable      (first_enable | ~reset_q),
+        .test_enable (scan_en),
+        .gated_clk   (latency_clk)
+    );
+
+    always_ff @(posedge latency_clk) begin
+        if (!reset_q)
+            line_latency <= 5'd0;
+        else
+            line_latency <= latency;
+    end
+
     // ------------------------------------------------------------------------
     // Delay lines of L cycles
     // ------------------------------------------------------------------------
@@ -157,7 +177,7 @@ module ilv_quad_replay (
             .scan_en     (scan_en),
             .reset_n     (reset_q),
             .pass_first  (first_address_stage),
-            .latency     (latency),
+            .latency     (line_latency),
             .next_active (|setting_stage[4*k +: 4]),
             .data_in     ({address_stage[1][4*k+3], address_stage[1][4*k+2], address_stage[1][4*k+1], address_stage[1][4*k]}),
             .data_out    (address_line[k])
@@ -174,7 +194,7 @@ module ilv_quad_replay (
         .scan_en     (scan_en),
         .reset_n     (reset_q),
         .pass_first  (first_setting),
-        .latency     (latency),
+        .latency     (line_latency),
         .next_active (setting_active),
         .data_in     (setting_stage),
         .data_out    (setting_line)
