@@ -370,7 +370,10 @@ module ilv_register_file (
         end
     end
 
-    // The response word changes only at the start and the end of an access
+    // The response word changes only at the start and the end of an access.
+    // It has no reset and keeps its value through a main reset, because the
+    // reg_clk side may take a reply in the edges before it has synchronized
+    // the main-reset flag.
     logic response_clk;
 
     ilv_clock_gate u_response_gate (
@@ -382,9 +385,7 @@ module ilv_register_file (
 
     always_ff @(posedge response_clk) begin
         if (!reset_q) begin
-            table_read     <= 1'b0;
-            response_rdata <= 32'd0;
-            response_error <= 1'b0;
+            table_read <= 1'b0;
         end else if (start) begin
             table_read     <= table_access & ~request_write;
             response_rdata <= request_write ? 32'd0 : read_value;
