@@ -184,6 +184,40 @@ own-checks:
 	echo "OWN CHECKS PASS"
 
 # ----------------------------------------------------------------------------
+# Quadrant at 32 recursion units
+# ----------------------------------------------------------------------------
+
+# The delivered top is built at 16 units, so the passes that follow one
+# another at the fence with 32 units run on four quadrants of their own,
+# joined by a spine of the bench. Two threads at most, since the machine is
+# shared with the layout runs.
+REPLAY_32 := $(CHECKS)/replay_32
+
+REPLAY_32_SOURCES := $(RTL_FILES) $(RTL_DIR)/ilv_clock_gate.sv $(wildcard macros/*.v) \
+    tb/ilv_quadrant_fence_tb.sv
+
+$(REPLAY_32)/obj/bench: $(REPLAY_32_SOURCES)
+	@mkdir -p $(REPLAY_32)
+	@echo "replay 32: building the bench"
+	@verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	    -Wno-UNOPTFLAT -Wno-ZERODLY -j 2 --build-jobs 2 --top-module ilv_quadrant_fence_tb \
+	    -Mdir $(REPLAY_32)/obj -o bench $(REPLAY_32_SOURCES) > $(REPLAY_32)/build.log 2>&1 \
+	    || { tail -n 20 $(REPLAY_32)/build.log; rm -rf $(REPLAY_32)/obj; \
+	         echo "REPLAY 32 UNITS FAIL: the bench does not build"; exit 1; }
+
+# A run that stops before its verdict, as on an RTL assertion, fails.
+check-replay-32: $(REPLAY_32)/obj/bench
+	@status=0; $< +verilator+quiet > $(REPLAY_32)/run.log 2>&1 || status=$$?; \
+	grep -v -e '^REPLAY 32 UNITS' -e '^- ' $(REPLAY_32)/run.log || true; \
+	verdict=$$(grep '^REPLAY 32 UNITS' $(REPLAY_32)/run.log | tail -n 1 || true); \
+	if [ $$status -ne 0 ] || [ -z "$$verdict" ]; then \
+	    echo "REPLAY 32 UNITS FAIL: no verdict, the bench ended with status $$status"; exit 1; fi; \
+	echo "$$verdict"; \
+	case "$$verdict" in "REPLAY 32 UNITS PASS"*) ;; *) exit 1 ;; esac
+
+.PHONY: check-replay-32
+
+# ----------------------------------------------------------------------------
 # Worst paths
 # ----------------------------------------------------------------------------
 
