@@ -197,8 +197,8 @@ power-breakdown:
 
 # Every check runs, and the verdict comes at the end
 own-checks:
-	@failed=""; for check in scan reset-sim register-crossing flat-timing skew targets gating handoff-sdc drop \
-	    port-trace; do \
+	@failed=""; for check in scan reset-sim register-crossing replay-32 flat-timing skew targets gating \
+	    handoff-sdc drop port-trace; do \
 	    $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \

@@ -173,3 +173,10 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/fault_write_valid.patch"
 fails = "bench"
+
+# Passes at the fence with 32 recursion units, which only the bench of make
+# check-replay-32 builds
+[[fault]]
+patch   = "tests/cases/fault_replay_latency_copy.patch"
+command = "make check-replay-32"
+says    = "REPLAY 32 UNITS FAIL"
