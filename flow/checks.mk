@@ -165,7 +165,7 @@ check-gating:
 	exit $$failed
 
 # Every output of the top at every clk edge of every testbench run, against
-# release 1.0 built with the same bench
+# release 1.0.1 (the RTL of commit 4c13796) built with the same bench
 .PHONY: check-port-trace
 
 check-port-trace:

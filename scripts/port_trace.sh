@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# port_trace.sh : output ports of jerboa_ilv against release 1.0
+# port_trace.sh : output ports of jerboa_ilv against release 1.0.1
 # ============================================================================
 #
 # port_trace.sh OUT_DIR [SOURCE_DIR]
@@ -11,7 +11,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-release=${RELEASE_COMMIT:-21e93f5}
+release=${RELEASE_COMMIT:-4c13796}
 threads=${THREADS:-3}
 start=$SECONDS
 
@@ -29,7 +29,7 @@ for input in rtl macros design.json; do
 done
 
 # ----------------------------------------------------------------------------
-# Release 1.0 sources
+# Release 1.0.1 sources
 # ----------------------------------------------------------------------------
 
 rm -rf "$out_dir/release/src"
@@ -70,7 +70,7 @@ build_bench() {
     echo "$stamp" > "$dir/build.stamp"
 }
 
-build_bench release "$out_dir/release/src" || fail "release 1.0 bench does not build, see $out_dir/release/build.log"
+build_bench release "$out_dir/release/src" || fail "release 1.0.1 bench does not build, see $out_dir/release/build.log"
 build_bench current "$source_dir" || fail "current bench does not build, see $out_dir/current/build.log"
 
 # ----------------------------------------------------------------------------
