@@ -108,6 +108,12 @@ No.  Commit       Level, stage        WNS ps   TNS ps    Hold ps   Overfl.  DRC 
 64   1d8cb80 (9)  top, route          -28.2    -52.6     -20.0     0        1         79.0%  77,009     clock_gating.rst
 65   2d8462f (9)  quadrant, ECO 2     -40.3    -503.4    +5.5      37       5         64.0%  11,091     clock_gating.rst
 66   2d8462f (9)  top, ECO 1          +6.3     0.0       +1.5      0        0         79.0%  77,029     clock_gating.rst
+67   d60990c      quadrant, final     +0.4     0.0       +6.2      0        0         60.6%  10,341     mends_1_0_1.rst
+67   326911d      quadrant, sign-off  +6.5     0.0       +6.2      0        0         60.6%  n/a        mends_1_0_1.rst
+68   4c13796      top, CTS            +0.4     0.0       +15.0     n/a      n/a       79.0%  75,792     mends_1_0_1.rst
+68   4c13796      top, GRT            -13.4    -17.0     -4.3      0        not run   79.0%  75,798     mends_1_0_1.rst
+68   4c13796      top, route          -10.1    -15.6     -3.2      0        2         79.0%  75,798     mends_1_0_1.rst
+68   350ee4f      top, final          +9.0     0.0       +3.3      0        0         79.0%  75,829     mends_1_0_1.rst
 ===  ===========  ==================  =======  ========  ========  =======  ========  =====  =========  =====================
 
 (3) Run 44's quadrant is the layout of run 43, whose flow inputs the commit
@@ -249,3 +255,11 @@ running). Run 66 is ``make`` at eight threads of the top's first ECO round on
 quadrant views written by hand from that scratch extraction; its figures are
 the flow's report of the finished round (7_1_final), and ``signoff run
 --only power -D stage=7_1_final`` on it read 297.05 mW.
+
+(10) Runs 67 and 68 are release 1.0.1, release 1.0 with the mends of the
+step flag and the register port (runs/records/mends_1_0_1.rst), built at ten
+threads in one build folder that started empty: run 67 is ``make quadrant``
+at d60990c, whose quadrant inputs equal the release's, and its sign-off run;
+run 68 is the top, built by ``make -j2 signoff`` at 4c13796 and finished by
+``make`` at 350ee4f, whose last stage moves one cell to clear the two markers
+of the route row (flow report figures).
