@@ -2,7 +2,9 @@
 // ilv_switch_setting.sv : self-routing, collision flag and middle replay
 // ============================================================================
 
-module ilv_switch_setting (
+module ilv_switch_setting
+    import ilv_pkg::*;
+(
     input  logic         clk,
     input  logic         reset_n,
 
@@ -20,6 +22,9 @@ module ilv_switch_setting (
     output logic [31:0]  set_bank_active,
     output logic         set_flag,
 
+    // One pulse for each flagged step
+    output logic         flag_event,
+
     // Settings to the middle network
     output logic [47:0]  middle_read,
     output logic [47:0]  middle_write
@@ -30,6 +35,10 @@ module ilv_switch_setting (
     localparam int TAIL_DELAY   = 5;    // A+3+L to A+7+L
     localparam int FIRST_DELAY  = 15;   // pass_start at A-13 to the line input at A+2
     localparam int LATENCY_TAP  = 11;   // A-1, before a following pass can start
+    localparam int FIRST_TAP    = 7;    // A-5, first slot of the pass in the routed stage
+
+    // Slots of a step
+    localparam int STEP_SLOTS   = 32 / RECURSION_UNITS;
 
     // ========================================================================
     // Local reset
@@ -173,6 +182,8 @@ module ilv_switch_setting (
     logic [47:0] return_bank;
     logic [31:0] return_active;
     logic        return_flag;
+    logic        set_step_flag;
+    logic        set_step_mask;
 
     for (genvar q = 0; q < 4; q++) begin : g_quadrant
         for (genvar k = 0; k < 3; k++) begin : g_stage
@@ -198,9 +209,55 @@ module ilv_switch_setting (
             return_flag     <= routed_flag;
             set_lane        <= return_lane;
             set_bank        <= return_bank;
-            set_bank_active <= return_active;
-            set_flag        <= return_flag;
+            set_bank_active <= return_active & ~{32{set_step_mask}};
+            set_flag        <= set_step_flag;
         end
+    end
+
+    // ========================================================================
+    // Step flag over the slots of a step
+    // ========================================================================
+
+    logic [FIRST_DELAY-1:0] start_pipe;
+
+    if (STEP_SLOTS == 2) begin : g_step_pair
+
+        // The even slot of a step is in the return stage while its odd slot
+        // is in the routed stage, so both slots' flags and banks are compared
+        // at the edge that moves the even slot on. The odd slot takes the
+        // held result one edge later.
+        logic slot_even;
+        logic pair_flag;
+        logic step_flag_held;
+        logic step_event;
+
+        assign pair_flag     = return_flag | routed_flag | (|(return_active & routed_valid));
+        assign set_step_flag = slot_even ? pair_flag : step_flag_held;
+        assign set_step_mask = set_step_flag;
+
+        // Slots of a pass follow each other without a gap, and every pass
+        // has an even number of them.
+        always_ff @(posedge clk) begin
+            if (!reset_q) begin
+                slot_even      <= 1'b0;
+                step_flag_held <= 1'b0;
+                step_event     <= 1'b0;
+            end else begin
+                slot_even      <= start_pipe[FIRST_TAP] | ~slot_even;
+                step_flag_held <= pair_flag;
+                step_event     <= slot_even & pair_flag;
+            end
+        end
+
+        assign flag_event = step_event;
+
+    end else begin : g_step_single
+
+        // Each slot is a step, and return_active is already masked
+        assign set_step_flag = return_flag;
+        assign set_step_mask = 1'b0;
+        assign flag_event    = set_flag;
+
     end
 
     // ========================================================================
@@ -226,7 +283,6 @@ module ilv_switch_setting (
     // Replay to the write network, L + 6 after the read use
     // ========================================================================
 
-    logic [FIRST_DELAY-1:0] start_pipe;
     logic                   pass_first;
     logic [4:0]             replay_latency;
 

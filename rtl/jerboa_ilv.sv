@@ -95,6 +95,7 @@ module jerboa_ilv (
     logic [47:0]  set_bank;
     logic [31:0]  set_bank_active;
     logic         set_flag;
+    logic         flag_event;
     logic [47:0]  middle_read;
     logic [47:0]  middle_write;
 
@@ -372,6 +373,7 @@ module jerboa_ilv (
         .set_bank        (set_bank),
         .set_bank_active (set_bank_active),
         .set_flag        (set_flag),
+        .flag_event      (flag_event),
         .middle_read     (middle_read),
         .middle_write    (middle_write)
     );
@@ -405,7 +407,7 @@ module jerboa_ilv (
         .status_running (status_running),
         .status_queued  (status_queued),
         .status_locked  (status_locked),
-        .flag_event     (set_flag),
+        .flag_event     (flag_event),
         .pass_event     (pass_event),
         .error_event    (error_event),
         .collision_bits (collision_bits),
