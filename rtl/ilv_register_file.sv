@@ -339,22 +339,29 @@ module ilv_register_file (
         if (!reset_q) begin
             access_pipe       <= 2'b00;
             table_read        <= 1'b0;
-            response_rdata    <= 32'd0;
-            response_error    <= 1'b0;
             acknowledge_level <= 1'b1;
         end else begin
             access_pipe <= {access_pipe[0], start};
+            if (start)
+                table_read <= table_access & ~request_write;
+            if (access_pipe[1])
+                acknowledge_level <= 1'b1;
+            else if (settle[1] & ~request_seen)
+                acknowledge_level <= 1'b0;
+        end
+    end
+
+    // The response word has no reset and keeps its value through a main
+    // reset, because the reg_clk side may take a reply in the edges before
+    // it has synchronized the main-reset flag.
+    always_ff @(posedge clk) begin
+        if (reset_q) begin
             if (start) begin
-                table_read     <= table_access & ~request_write;
                 response_rdata <= request_write ? 32'd0 : read_value;
                 response_error <= access_error;
             end else if (access_pipe[1] & table_read) begin
                 response_rdata <= {8'd0, table_word[23:0]};
             end
-            if (access_pipe[1])
-                acknowledge_level <= 1'b1;
-            else if (settle[1] & ~request_seen)
-                acknowledge_level <= 1'b0;
         end
     end
 
