@@ -165,9 +165,11 @@ module jerboa_ilv_tb;
 
     int error_count;
 
-    function automatic void fail(string message);
+    // A summary check passes shown = 1, so that its line is printed beyond
+    // the limit.
+    function automatic void fail(string message, bit shown = 1'b0);
         error_count++;
-        if (error_count <= SHOWN_ERRORS)
+        if (error_count <= SHOWN_ERRORS || shown)
             $display("BENCH FAIL %s cycle %0d: %s", test_name, edge_count, message);
     endfunction
 
@@ -329,6 +331,8 @@ module jerboa_ilv_tb;
         int  step;
         bit  used [32];
         bit  duplicate;
+        bit  step_used [32];
+        bit  step_flag;
         int  bank;
         int  offset;
 
@@ -380,24 +384,38 @@ module jerboa_ilv_tb;
             end
         end
 
-        for (int cycle = 0; cycle < p.cycles; cycle++) begin
-            ilv_cycle_lanes(p.command, ilv_pkg::RECURSION_UNITS, cycle, step, valids);
-            duplicate = 1'b0;
+        // A step is flagged in all of its slots when any slot meets a conflict
+        // or when two of its lanes name one bank, in one slot or in two.
+        for (int t = 0; t < p.steps; t++) begin
+            step_flag = 1'b0;
             for (int b = 0; b < LANES; b++)
-                used[b] = 1'b0;
-            for (int lane = 0; lane < LANES; lane++) begin
-                tags[lane] = valids[lane] ? p.bank[step * LANES + lane] : 0;
-                if (valids[lane]) begin
-                    if (used[tags[lane]])
-                        duplicate = 1'b1;
-                    used[tags[lane]] = 1'b1;
-                end
+                step_used[b] = 1'b0;
+            for (int lane = 0; lane < p.lanes; lane++) begin
+                if (step_used[p.bank[t * LANES + lane]])
+                    step_flag = 1'b1;
+                step_used[p.bank[t * LANES + lane]] = 1'b1;
             end
-            ilv_route(tags, valids, settings, flag, active);
-            if (duplicate && !flag)
-                fail($sformatf("pass %0d: model routes a step in which two lanes name one bank", p.number));
-            p.flagged[cycle] = flag;
-            if (flag) begin
+            for (int cycle = t * SHARE; cycle < (t + 1) * SHARE; cycle++) begin
+                ilv_cycle_lanes(p.command, ilv_pkg::RECURSION_UNITS, cycle, step, valids);
+                duplicate = 1'b0;
+                for (int b = 0; b < LANES; b++)
+                    used[b] = 1'b0;
+                for (int lane = 0; lane < LANES; lane++) begin
+                    tags[lane] = valids[lane] ? p.bank[step * LANES + lane] : 0;
+                    if (valids[lane]) begin
+                        if (used[tags[lane]])
+                            duplicate = 1'b1;
+                        used[tags[lane]] = 1'b1;
+                    end
+                end
+                ilv_route(tags, valids, settings, flag, active);
+                if (duplicate && !flag)
+                    fail($sformatf("pass %0d: model routes a step in which two lanes name one bank", p.number));
+                step_flag |= flag;
+            end
+            for (int cycle = t * SHARE; cycle < (t + 1) * SHARE; cycle++)
+                p.flagged[cycle] = step_flag;
+            if (step_flag) begin
                 p.flagged_steps++;
                 p.failed = 1'b1;
             end
@@ -1137,6 +1155,56 @@ module jerboa_ilv_tb;
         return history[history.size() - 1];
     endfunction
 
+    // Read slots that a pass delivers to its lanes, and its completion, as
+    // the ports show them
+    task automatic watch_pass(pass_record p, output int reads, output bit done, output bit error);
+        logic [31:0] lane_mask;
+        reads     = 0;
+        done      = 1'b0;
+        error     = 1'b0;
+        lane_mask = (p.lanes == 32) ? '1 : (32'd1 << p.lanes) - 1;
+        while (edge_count < p.done_edge) begin
+            @(negedge clk);
+            if (edge_count >= p.first_edge && edge_count < p.first_edge + p.cycles)
+                reads += $countones(lane_rd_valid & lane_mask);
+            if (edge_count == p.done_edge) begin
+                done  = (cmd_done === 1'b1);
+                error = (cmd_error === 1'b1);
+            end
+        end
+    endtask
+
+    // Words of a natural read pass that differ from a copy of the banks
+    // taken earlier, and slots that deliver none
+    logic [15:0] kept_word [LANES][BANK_WORDS];
+
+    task automatic read_back(pass_record p, output int differ);
+        differ = 0;
+        while (edge_count < p.first_edge + p.cycles) begin
+            @(negedge clk);
+            if (edge_count >= p.first_edge && edge_count < p.first_edge + p.cycles) begin
+                int cycle;
+                cycle = edge_count - p.first_edge;
+                for (int lane = 0; lane < LANES; lane++) begin
+                    int s;
+                    if (!lane_in_cycle(p, cycle, lane))
+                        continue;
+                    s = slot_index(cycle, lane);
+                    if (lane_rd_valid[lane] !== 1'b1 ||
+                        lane_rd_data[16 * lane +: 16] !== kept_word[p.bank[s]][p.offset[s]])
+                        differ++;
+                end
+            end
+        end
+    endtask
+
+    task automatic reg_read_value(input int address, output logic [31:0] value);
+        reg_access(1'b0, address, '0, 1'b0, 1'b0, '0);
+        if (!reg_result_acked || reg_result_error)
+            fail($sformatf("register read of %03h did not end with reg_ack alone", address));
+        value = reg_result_data;
+    endtask
+
     function automatic ilv_code_t lte_code(int k);
         ilv_code_t code;
         code = ilv_lte_code(k);
@@ -1395,6 +1463,12 @@ module jerboa_ilv_tb;
     task automatic run_collide();
         ilv_registers_t r;
         pass_record     p;
+        logic [31:0]    flags_before;
+        logic [31:0]    flags_after;
+        int             reads;
+        bit             done;
+        bit             error;
+        int             differ;
         noisy_lanes = 1'b1;
 
         // Two lanes on one bank in every odd step
@@ -1476,6 +1550,69 @@ module jerboa_ilv_tb;
         reg_write_ok(ILV_ADDR_COLLISION_COUNT, 32'h0);
         expect_flag_count      = 0;
         expect_collision_count = 0;
+        read_counters();
+
+        // Lanes 0 and 1 name one bank at every step, each in its own slot
+        fill(1, 16, 900);
+        wait_idle();
+        r              = ilv_natural_registers();
+        r.start_bank   = 1;
+        r.start_offset = 5;
+        r.step_offset  = 3;
+        set_registers(r);
+        kept_word = bank_word;
+        reg_read_value(ILV_ADDR_FLAG_COUNT, flags_before);
+        issue(make_command(ILV_MODE_QPP, ILV_ORDER_INTERLEAVED, ILV_KIND_MODIFY, 4, 1, 16, 900));
+        wait_accepted();
+        p = last_pass();
+        if (p.flagged_steps != 16)
+            fail($sformatf("bench: pass with one bank in both slots plans %0d flagged steps, 16 intended",
+                           p.flagged_steps));
+        watch_pass(p, reads, done, error);
+        if (reads != 0)
+            fail($sformatf("one bank in both slots of every step: lane_rd_valid in %0d slots, none expected",
+                           reads), 1'b1);
+        if (!done || !error)
+            fail($sformatf("one bank in both slots of every step: cmd_done %b cmd_error %b, both expected", done,
+                           error), 1'b1);
+        check_area(1, 16, 900);
+        wait_accepted();
+        read_back(last_pass(), differ);
+        if (differ != 0)
+            fail($sformatf("one bank in both slots of every step: %0d of 32 words changed", differ), 1'b1);
+        wait_idle();
+        reg_read_value(ILV_ADDR_FLAG_COUNT, flags_after);
+        if (16'(flags_after - flags_before) != 16)
+            fail($sformatf("one bank in both slots of every step: FLAG_COUNT rose by %0d, 16 expected",
+                           16'(flags_after - flags_before)), 1'b1);
+        read_counters();
+
+        // All four lanes on one bank, so that both slots of every step conflict
+        fill(2, 6, 920);
+        wait_idle();
+        set_registers(ilv_natural_registers());
+        reg_write_ok(ILV_ADDR_FLAG_COUNT, 32'h0);
+        expect_flag_count = 0;
+        kept_word         = bank_word;
+        issue(make_command(ILV_MODE_QPP, ILV_ORDER_INTERLEAVED, ILV_KIND_WRITE, 9, 2, 6, 920));
+        wait_accepted();
+        p = last_pass();
+        if (p.flagged_steps != 6)
+            fail($sformatf("bench: four lanes on one bank plan %0d flagged steps, 6 intended", p.flagged_steps));
+        watch_pass(p, reads, done, error);
+        if (reads != 0)
+            fail($sformatf("four lanes on one bank: lane_rd_valid in %0d slots, none expected", reads), 1'b1);
+        if (!done || !error)
+            fail($sformatf("four lanes on one bank: cmd_done %b cmd_error %b, both expected", done, error), 1'b1);
+        check_area(2, 6, 920);
+        wait_accepted();
+        read_back(last_pass(), differ);
+        if (differ != 0)
+            fail($sformatf("four lanes on one bank: %0d of 24 words changed", differ), 1'b1);
+        wait_idle();
+        reg_read_value(ILV_ADDR_FLAG_COUNT, flags_after);
+        if (flags_after != 6)
+            fail($sformatf("four lanes on one bank: FLAG_COUNT %0d after six flagged steps", flags_after), 1'b1);
         read_counters();
     endtask
 
