@@ -76,7 +76,8 @@ flat_inputs = $(if $(filter $(FINAL_STAGE),$(CHECK_STAGE)),,$(QUADRANT_NETLIST) 
 # Checks
 # ----------------------------------------------------------------------------
 
-.PHONY: check-scan check-reset-sim check-flat-timing check-skew check-targets check-drop own-checks
+.PHONY: check-scan check-reset-sim check-register-crossing check-flat-timing check-skew check-targets check-drop \
+    own-checks
 
 # Every chain of the quadrant alone, then all 40 through the top
 check-scan:
@@ -118,6 +119,25 @@ check-skew: $(flat_inputs)
 	@failed=0; $(foreach corner,$(CORNERS),$(call flat_report,$(corner),func,\
 	    clock_skew,clock skew|PASS|FAIL|earliest|latest|^Error)) exit $$failed
 
+# The register port at reset edges, with the sampling windows of a real
+# crossing that zero-delay simulation lacks
+CROSSING      ?= $(CHECKS)/register_crossing
+CROSSING_ARGS ?=
+
+crossing_sources = $(RTL_FILES) $(RTL_DIR)/ilv_clock_gate.sv macros/fakeram7_256x32.v \
+    tb/ilv_register_crossing_tb.sv
+
+check-register-crossing:
+	@mkdir -p $(CROSSING)
+	@iverilog -g2012 -o $(CROSSING)/crossing.vvp -s ilv_register_crossing_tb $(crossing_sources) \
+	    > $(CROSSING)/build.log 2>&1 || { grep -v 'sorry:' $(CROSSING)/build.log | tail -n 20; \
+	    echo "REGISTER CROSSING FAIL: Icarus build, see $(CROSSING)/build.log"; exit 1; }
+	@vvp -n $(CROSSING)/crossing.vvp $(CROSSING_ARGS) > $(CROSSING)/sim.log 2>&1; \
+	grep -E '^CROSSING FAIL|^[a-z_]+: [0-9]+ trials' $(CROSSING)/sim.log; \
+	verdict=$$(grep -E '^REGISTER CROSSING (PASS|FAIL)' $(CROSSING)/sim.log | tail -n 1); \
+	echo "$${verdict:-REGISTER CROSSING FAIL: no verdict, see $(CROSSING)/sim.log}"; \
+	[ "$$verdict" = "REGISTER CROSSING PASS" ]
+
 # The pin orders of the hand-off views are held to the same edges
 check-targets:
 	@mkdir -p $(CHECKS)
@@ -134,7 +154,7 @@ check-drop:
 	$(drop_inputs) TOP_REPORT=$(SIGNOFF_OUT)/jerboa_ilv/report.json tclsh scripts/drop_sum.tcl
 
 own-checks:
-	@failed=""; for check in scan reset-sim flat-timing skew targets handoff-sdc drop; do \
+	@failed=""; for check in scan reset-sim register-crossing flat-timing skew targets handoff-sdc drop; do \
 	    $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed"; exit 1; fi; \
@@ -156,7 +176,7 @@ define expect_failure
 	    tail -n 20 $(BAD)/$(1).log; echo "$(1): failed, but not on $(2)"; exit 1; }
 endef
 
-.PHONY: bad-scan bad-reset-sim bad-flat-timing bad-skew bad-targets bad-drop own-checks-bad
+.PHONY: bad-scan bad-reset-sim bad-register-crossing bad-flat-timing bad-skew bad-targets bad-drop own-checks-bad
 
 bad_scan = scripts/scan_shift.sh $(BAD)/scan ilv_quadrant $(Q)/3_scan_chains.txt \
     -- $(BAD)/scan/ilv_quadrant.v
@@ -186,6 +206,15 @@ bad-reset-sim:
 	patch -s -p1 -d $(BAD)/reset < tests/cases/reset_queue_valid_no_reset.patch
 	$(call expect_failure,reset_sim,after reset,$(bad_reset_sim))
 
+# Each case of the crossing bench with a stimulus that its checks must catch
+bad_crossing = $(MAKE) --no-print-directory check-register-crossing CROSSING=$(BAD)/crossing_$(1) \
+    CROSSING_ARGS="+bad_input +cases=$(1)"
+
+bad-register-crossing:
+	$(call expect_failure,crossing_main_reset,main_reset,$(call bad_crossing,main_reset))
+	$(call expect_failure,crossing_register_reset,register_reset,$(call bad_crossing,register_reset))
+	$(call expect_failure,crossing_table_write,table_write,$(call bad_crossing,table_write))
+
 bad_flat_timing_item := u_quad_nw quadrant side, setup budget
 
 bad-flat-timing: $(flat_inputs)
@@ -207,7 +236,7 @@ bad-drop:
 
 # Every bad input must fail its check
 own-checks-bad:
-	@failed=""; for check in scan reset-sim flat-timing skew targets pins handoff-sdc drop; do \
+	@failed=""; for check in scan reset-sim register-crossing flat-timing skew targets pins handoff-sdc drop; do \
 	    $(MAKE) --no-print-directory bad-$$check || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "OWN CHECKS BAD INPUTS NOT CAUGHT:$$failed"; exit 1; fi; \
