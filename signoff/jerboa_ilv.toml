@@ -71,24 +71,24 @@ from   = [
     "u_register.u_bridge.request_address*",
     "u_register.u_bridge.request_wdata*",
 ]
-reason = "request word, held while request_level is high and used only after u_request_sync has seen that level"
+reason = "request word, not reset and loaded only while the crossing is free, so held from the edge that raises request_level until the acknowledge is seen low, and through a main reset until two reg_clk edges after the flag clears; used only after u_request_sync has seen request_level"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_register.u_file.response_rdata*", "u_register.u_file.response_error_reg"]
-reason = "response word, held while acknowledge_level is high and taken only after u_acknowledge_sync has seen that level"
+reason = "response word, not reset, so held from the edge that raises acknowledge_level until the next access starts, also through a main reset; taken only after u_acknowledge_sync has seen that level"
 
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "main reset, asserted asynchronously and released through u_reset_main on clk and the main-reset flag u_main_flag on reg_clk"
+reason = "main reset, asserted asynchronously and released through u_reset_main on clk and the main-reset flag u_main_flag on reg_clk; the port's state machine takes the flag's assertion only through the two-flop main_sync, and the flag clears only its own registers"
 
 [[crossing]]
 scheme = "reset"
 from   = ["reg_rst_n"]
 modes  = ["func"]
-reason = "register port reset, asserted asynchronously and released through u_reset_register on reg_clk"
+reason = "register port reset, asserted asynchronously and released through u_reset_register on reg_clk; of the flag's registers only request_level samples it, through launch, and the request word does not depend on that edge"
 
 [[crossing]]
 scheme = "other"
@@ -187,6 +187,17 @@ fails = "bench"
 [[fault]]
 patch = "tests/cases/fault_parameter_copy.patch"
 fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_step_flag_per_slot.patch"
+fails = "bench"
+
+# The register port's resets within a sampling window, which only the
+# crossing bench of make check-register-crossing can show
+[[fault]]
+patch   = "tests/cases/fault_register_crossing.patch"
+command = "make check-register-crossing"
+says    = "REGISTER CROSSING FAIL"
 
 # One north lane pin moved to the south edge, which the pin check of the
 # project's own targets script must find
