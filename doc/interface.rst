@@ -414,8 +414,10 @@ The register side learns of a main reset through a flag that ``rst_n`` sets
 asynchronously in the ``reg_clk`` domain and that is cleared at the second
 ``reg_clk`` edge after ``rst_n`` rises. A request first sampled at the first or
 the second ``reg_clk`` edge after ``rst_n`` rises therefore still fails. A request seen while the flag is set, or
-in flight when it is set, ends with ``reg_ack`` and ``reg_error``. Such an
-access has no effect on the registers, which the reset clears anyway. A table
+in flight when it is set, ends with ``reg_ack`` and ``reg_error``, except that
+an access whose reply was already crossing back when the flag was set can end
+with that whole reply. A failed access has no effect on the registers, which
+the reset clears anyway. A table
 write that meets a main reset may have been performed, so the controller must
 write that entry again. The main domain performs no request whose ``reg_req``
 it has not seen low since its reset ended.

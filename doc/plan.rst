@@ -132,9 +132,12 @@ step are computed stage by stage from the lane side:
   one valid word is set as that word needs, and a switch with none stays clear.
 
 After stage 8 every valid word stands at its tag when no conflict occurred, so
-two lanes that name one bank always cause a conflict. The step is flagged when
-any switch of stages 4 to 8 has a conflict. Bank b is active in the step when a
-valid word ends at position b without a flag.
+two lanes that name one bank always cause a conflict. A slot is flagged when
+any switch of stages 4 to 8 has a conflict. With 16 recursion units a step
+takes two slots, so the step is flagged when either slot is flagged or when a
+bank is named in both, and both slots then carry the flag, which
+``FLAG_COUNT`` counts once. Bank b is active in a slot when a valid word ends
+at position b and its step is not flagged.
 
 The check must include stage 4, since a word sent to the wrong half there could
 reach a wrong bank in stages 5 to 8 without a later conflict.
@@ -704,6 +707,17 @@ edge late, so its outputs are gated by the synchronized reset, and
 ``cmd_ready`` by the local copy as well, which keeps the edges of section 6.4
 of the interface specification.
 
+In the register port, the flops of the state machine take the main-reset flag
+through a two-flop synchronizer (``main_sync``), never the flag itself, because
+the flag falls asynchronously to ``reg_clk``. The request word and the response
+word have no reset. The request word loads only while the crossing is free, so
+a main reset cannot change it while the ``clk`` side may still read it, and the
+word always belongs to the request that the request level raises. The response
+word keeps its value through a main reset, so a reply taken in the two edges
+before the synchronizer reports the flag is whole. An access that meets a main
+reset therefore ends with ``reg_error`` or, when its reply was already crossing
+back, with that reply.
+
 11.3 Test
 ---------
 
@@ -853,11 +867,11 @@ because the model fails without it.
    request before the main side has seen the old one low, and both wait.
 2. The request synchronizer's reset value does not count as ``reg_req`` seen
    low.
-3. The register side's request level, hold registers and acknowledge
-   synchronizer belong to the main-reset flag, not to ``reg_rst_n``. A
-   ``reg_rst_n`` lets the handshake in flight finish and drops its reply.
-4. The first ``reg_clk`` edge after ``rst_n`` falls acts on the flag before
-   anything else: the access in flight ends with ``reg_error``.
+3. The register side's request level and acknowledge synchronizer belong to
+   the main-reset flag, not to ``reg_rst_n``. A ``reg_rst_n`` lets the
+   handshake in flight finish and drops its reply.
+4. The first ``reg_clk`` edge after ``rst_n`` falls clears the request level:
+   the access in flight ends with ``reg_error``.
 5. The LDPC table lock is decided at the ``clk`` edge that performs the
    access, from the commands queued and running at that edge.
 6. A replay line takes the new L at the edge that writes its first entry of a
@@ -875,7 +889,13 @@ The model also reaches one case that interface section 6.4 allows: a table
 write performed just before ``rst_n`` asserts can end with ``reg_error`` and
 still have taken effect. The counterexamples became testbench cases in
 ``test=latency``, ``test=hazards``, ``test=main_reset`` and
-``test=reset_edges``. The crossing rules 1 and 3 were checked by a
+``test=reset_edges``. The message model takes the flag at the first
+``reg_clk`` edge and has no word registers, so the synchronizer and the
+unreset words of section 11.2 rest on the register crossing bench
+(``make check-register-crossing``), which holds the port to section 6.4 of the
+interface specification while one group of its flops resolves a reset edge
+late and each bit of the request word crosses with its own delay. The
+crossing rules 1 and 3 were checked by a
 phase-swept bench of the register port at ``clk`` periods up to 7 ns; they
 rely on the ``clk`` period staying under about twice the ``reg_clk`` period.
 
@@ -906,7 +926,8 @@ Run                                     Covers
 ``test=latency``                        L = 1, 2 and 32, and L falling (32 then 8) and rising (2 then
                                         32) between dependent passes
 ``test=collide``                        a flagged pass, a pass whose reads and write-backs meet on one
-                                        bank row, and slots returned with ``lane_wr_valid`` low
+                                        bank row, slots returned with ``lane_wr_valid`` low, a bank
+                                        named in both slots of a step, and four lanes on one bank
 ``test=main_reset,main_reset_traffic``  ``rst_n`` alone in mid-traffic, with a register access in
                                         flight, and a command and an access in the first cycle after
                                         release, followed by ``main_reset_traffic``: with counters,
