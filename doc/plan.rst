@@ -894,10 +894,7 @@ still have taken effect. The counterexamples became testbench cases in
 unreset words of section 11.2 rest on the register crossing bench
 (``make check-register-crossing``), which holds the port to section 6.4 of the
 interface specification while one group of its flops resolves a reset edge
-late and each bit of the request word crosses with its own delay. The
-crossing rules 1 and 3 were checked by a
-phase-swept bench of the register port at ``clk`` periods up to 7 ns; they
-rely on the ``clk`` period staying under about twice the ``reg_clk`` period.
+late and each bit of the request word crosses with its own delay.
 
 13.2 Testbench
 --------------
