@@ -236,14 +236,16 @@ module ilv_switch_setting
         assign set_step_mask = set_step_flag;
 
         // Slots of a pass follow each other without a gap, and every pass
-        // has an even number of them.
+        // has an even number of them. The phase runs free between passes, so
+        // the slot ahead of a pass's first one is made odd, or it would pair
+        // with that slot and could raise a flag and an event of its own.
         always_ff @(posedge clk) begin
             if (!reset_q) begin
                 slot_even      <= 1'b0;
                 step_flag_held <= 1'b0;
                 step_event     <= 1'b0;
             end else begin
-                slot_even      <= start_pipe[FIRST_TAP] | ~slot_even;
+                slot_even      <= start_pipe[FIRST_TAP] | (~slot_even & ~start_pipe[FIRST_TAP-1]);
                 step_flag_held <= pair_flag;
                 step_event     <= slot_even & pair_flag;
             end
