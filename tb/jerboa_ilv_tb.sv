@@ -1174,6 +1174,40 @@ module jerboa_ilv_tb;
         end
     endtask
 
+    // Read slots of a pass in its flagged and in its other steps, and its
+    // completion, as the ports show them
+    task automatic watch_steps(pass_record p, output int flagged_reads, output int clear_reads, output bit done,
+                               output bit error);
+        logic [31:0] lane_mask;
+        int          cycle;
+        flagged_reads = 0;
+        clear_reads   = 0;
+        done          = 1'b0;
+        error         = 1'b0;
+        lane_mask     = (p.lanes == 32) ? '1 : (32'd1 << p.lanes) - 1;
+        while (edge_count < p.done_edge) begin
+            @(negedge clk);
+            cycle = edge_count - p.first_edge;
+            if (cycle >= 0 && cycle < p.cycles) begin
+                if (p.flagged[cycle])
+                    flagged_reads += $countones(lane_rd_valid & lane_mask);
+                else
+                    clear_reads += $countones(lane_rd_valid & lane_mask);
+            end
+            if (edge_count == p.done_edge) begin
+                done  = (cmd_done === 1'b1);
+                error = (cmd_error === 1'b1);
+            end
+        end
+    endtask
+
+    // Edges with cmd_error high
+    int error_edges;
+
+    always @(negedge clk)
+        if (checks_on && cmd_error === 1'b1)
+            error_edges++;
+
     // Words of a natural read pass that differ from a copy of the banks
     // taken earlier, and slots that deliver none
     logic [15:0] kept_word [LANES][BANK_WORDS];
@@ -1613,6 +1647,131 @@ module jerboa_ilv_tb;
         reg_read_value(ILV_ADDR_FLAG_COUNT, flags_after);
         if (flags_after != 6)
             fail($sformatf("four lanes on one bank: FLAG_COUNT %0d after six flagged steps", flags_after), 1'b1);
+        read_counters();
+
+        flag_after_gaps();
+    endtask
+
+    // Lanes of the step name distinct banks within each slot, and one bank
+    // in both slots
+    function automatic bit shared_across_slots(pass_record p, int step);
+        bit used [2][LANES];
+        bit across;
+        int bank;
+        int slot;
+        for (int b = 0; b < LANES; b++) begin
+            used[0][b] = 1'b0;
+            used[1][b] = 1'b0;
+        end
+        across = 1'b0;
+        for (int lane = 0; lane < p.lanes; lane++) begin
+            bank = p.bank[step * LANES + lane];
+            slot = lane % 2;
+            if (used[slot][bank])
+                return 1'b0;
+            if (used[1 - slot][bank])
+                across = 1'b1;
+            used[slot][bank] = 1'b1;
+        end
+        return across;
+    endfunction
+
+    // A conflict in a pass's first slot must flag its first step alone,
+    // whatever the idle gap ahead of the pass, so such passes are issued 0 to
+    // 7 cycles after the end of a natural pass, at both parities of the two
+    // first steps.
+    task automatic flag_after_gaps();
+        ilv_registers_t r;
+        pass_record     clear_pass;
+        pass_record     p;
+        logic [31:0]    flags_before;
+        logic [31:0]    flags_after;
+        int             errors_before;
+        int             flagged_reads;
+        int             clear_reads;
+        bit             done;
+        bit             error;
+        int             parity_seen [2];
+        int             across_steps;
+        int             flagged_slots;
+        string          name;
+
+        parity_seen[0] = 0;
+        parity_seen[1] = 0;
+        for (int set = 0; set < 2; set++) begin
+
+            // Even steps put lanes 0 and 2 on one bank, so the first slot
+            // conflicts. Odd steps are clear (set 0) or share a bank only
+            // across their two slots (set 1).
+            r             = ilv_natural_registers();
+            r.step_offset = 1;
+            r.lane_b      = set;
+            r.lane_c      = 1;
+            wait_idle();
+            set_registers(r);
+            name = (set == 0) ? "clear odd steps" : "odd steps shared across slots";
+
+            for (int gap = 0; gap < 8; gap++) begin
+                wait_idle();
+                reg_read_value(ILV_ADDR_FLAG_COUNT, flags_before);
+                errors_before = error_edges;
+
+                // Unflagged pass
+                issue(make_command(ILV_MODE_QPP, ILV_ORDER_NATURAL, (set == 0) ? ILV_KIND_WRITE : ILV_KIND_READ, 5, 2,
+                                   8, 940));
+                wait_accepted();
+                clear_pass = last_pass();
+                if (clear_pass.flagged_steps != 0)
+                    fail($sformatf("bench: natural pass before gap %0d plans %0d flagged steps", gap,
+                                   clear_pass.flagged_steps));
+                watch_steps(clear_pass, flagged_reads, clear_reads, done, error);
+                if (clear_reads != 32 || !done || error)
+                    fail($sformatf("natural pass before gap %0d: %0d of 32 reads, cmd_done %b cmd_error %b", gap,
+                                   clear_reads, done, error), 1'b1);
+
+                // Flagged pass after the gap
+                wait_cycles(gap);
+                issue(make_command(ILV_MODE_QPP, ILV_ORDER_INTERLEAVED, ILV_KIND_MODIFY, 4 + gap, 2, 8, 940));
+                wait_accepted();
+                p = last_pass();
+                parity_seen[(p.first_edge - clear_pass.first_edge) % 2]++;
+                across_steps  = 0;
+                flagged_slots = 0;
+                for (int t = 0; t < p.steps; t++) begin
+                    if (p.flagged[t * SHARE])
+                        flagged_slots += p.lanes;
+                    if (shared_across_slots(p, t))
+                        across_steps++;
+                end
+                if (p.bank[0] != p.bank[2] || !p.flagged[0] || p.flagged_steps != ((set == 0) ? 4 : 8) ||
+                    across_steps != ((set == 0) ? 0 : 4))
+                    fail($sformatf("bench: %s pass after gap %0d plans %0d flagged steps, %0d shared across slots",
+                                   name, gap, p.flagged_steps, across_steps));
+                watch_steps(p, flagged_reads, clear_reads, done, error);
+                if (flagged_reads != 0)
+                    fail($sformatf("%s, gap %0d: lane_rd_valid in %0d slots of flagged steps, none expected", name,
+                                   gap, flagged_reads), 1'b1);
+                if (clear_reads != p.lanes * p.steps - flagged_slots)
+                    fail($sformatf("%s, gap %0d: lane_rd_valid in %0d slots of clear steps, %0d expected", name, gap,
+                                   clear_reads, p.lanes * p.steps - flagged_slots), 1'b1);
+                if (!done || !error)
+                    fail($sformatf("%s, gap %0d: cmd_done %b cmd_error %b, both expected", name, gap, done, error),
+                         1'b1);
+
+                wait_idle();
+                if (error_edges - errors_before != 1)
+                    fail($sformatf("%s, gap %0d: cmd_error high at %0d edges, one expected", name, gap,
+                                   error_edges - errors_before), 1'b1);
+                reg_read_value(ILV_ADDR_FLAG_COUNT, flags_after);
+                if (16'(flags_after - flags_before) != p.flagged_steps)
+                    fail($sformatf("%s, gap %0d: FLAG_COUNT rose by %0d, %0d flagged steps", name, gap,
+                                   16'(flags_after - flags_before), p.flagged_steps), 1'b1);
+            end
+        end
+        $display("flagged passes after gaps: %0d start an odd and %0d an even number of cycles after the natural pass",
+                 parity_seen[1], parity_seen[0]);
+        if (parity_seen[0] == 0 || parity_seen[1] == 0)
+            fail("bench: flagged passes after gaps meet one parity of the step phase only");
         read_counters();
     endtask
 
@@ -2342,6 +2501,7 @@ module jerboa_ilv_tb;
         main_fell_clk        = 1'b0;
         main_pulse_seen      = 1'b0;
         error_count          = 0;
+        error_edges          = 0;
         pass_number          = 0;
         fence_edge           = 0;
         last_done_edge       = 0;
