@@ -192,6 +192,10 @@ fails = "bench"
 patch = "tests/cases/fault_step_flag_per_slot.patch"
 fails = "bench"
 
+[[fault]]
+patch = "tests/cases/fault_step_phase_free.patch"
+fails = "bench"
+
 # The register port's resets within a sampling window, which only the
 # crossing bench of make check-register-crossing can show
 [[fault]]
