@@ -47,6 +47,17 @@ $(BUDGET_ROUND)/7_eco.odb: $(T)/7_1_final.odb $(T)/7_1_final.spef flow/eco.tcl \
 	    QUADRANT_BUDGET_SDC=$(QUADRANT_SIGNOFF_SDC) QUADRANT_CLOCK=$(BUDGET_ROUND)/quadrant_clock.tcl \
 	    BUDGET_HOLD_MARGIN=4 $(backend_openroad) flow/eco.tcl,$(BUDGET_ROUND)/7_eco.log)
 
-# The top's final database is the budget round's
-$(T)/7_final.odb: export FINISH_SOURCE := budget_round/7_eco
-$(T)/7_final.odb: $(BUDGET_ROUND)/7_eco.odb
+# Two markers of run 68 (M4 end-of-line keep-out at the g_line[0] SRAM's
+# pins line_out[25] and [26]) came back in every detailed route and in both
+# rounds, on the net from u_switch/_9455_ on the left of that SRAM to its
+# tail register on the right. The cell is moved beside its load, and its
+# nets are routed again (flow/eco_moves.tcl).
+MARKER_MOVES ?= u_switch/_9455_ 30.7 161.73
+
+$(BUDGET_ROUND)/moves.odb: $(BUDGET_ROUND)/7_eco.odb flow/eco_moves.tcl
+	$(call run,OUT_DIR=$(BUDGET_ROUND) RUNS_DIR=runs MARKER_SOURCE=$(BUDGET_ROUND)/7_eco.odb \
+	    MARKER_MOVES="$(MARKER_MOVES)" $(backend_openroad) flow/eco_moves.tcl,$(BUDGET_ROUND)/moves.log)
+
+# The top's final database is the budget round's, after the moves
+$(T)/7_final.odb: export FINISH_SOURCE := budget_round/moves
+$(T)/7_final.odb: $(BUDGET_ROUND)/moves.odb
