@@ -36,8 +36,8 @@ set_timing_derate -late  1.05 -net_delay
 set sram_cells [get_lib_cells {*/fakeregfile_* */fakeram7_*}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
-set main_outside     [list -clock clk -reference_pin [get_pins {u_switch/middle_write[24]_reg/CLK}]]
-set register_outside [list -clock reg_clk -reference_pin [get_pins {u_register.u_bridge/request_wdata[19]_reg/CLK}]]
+set main_outside     [list -clock clk -reference_pin [get_pins {u_register.u_file/table_wdata[12]_reg/CLK}]]
+set register_outside [list -clock reg_clk -reference_pin [get_pins {u_register.u_bridge/reg_rdata[12]_reg/CLK}]]
 
 # --------------------------------------------------------------------------
 # clk: lanes
@@ -102,13 +102,15 @@ set_input_delay  {*}$register_outside -min 0   [get_ports "scan_in\[$register_ch
 set_output_delay {*}$register_outside -max 355 [get_ports "scan_out\[$register_chain\]"]
 set_output_delay {*}$register_outside -min 0   [get_ports "scan_out\[$register_chain\]"]
 
-# rst_n is asynchronous to both clocks. Its release is taken by two reset
-# synchronizers, u_reset_main on clk and the main-reset flag u_main_flag on
-# reg_clk. The port is timed on reg_clk, so the flag sees an ordinary
-# reg_clk budget, and its path into u_reset_main is a crossing into clk
-# under the bound below. Timed from clk as well, its path into the reg_clk
-# flag would start at the clk tree's mean arrival (about 630 ps at SS) and
-# could never meet a bound of one clk period.
+# rst_n is asynchronous to both clocks. It clears u_reset_main on clk and
+# the main-reset flag u_main_flag on reg_clk at once, and each releases two
+# edges after rst_n rises. The assertion reaches the register port only as
+# the reset of the registers that the flag clears and through main_sync, a
+# two-flop synchronizer for the port's state machine, so its timing as a
+# reg_clk input below bounds the release alone. Its path into u_reset_main
+# is a crossing into clk under the bound below. Timed from clk as well, its
+# path into the reg_clk flag would start at the clk tree's mean arrival
+# (about 630 ps at SS) and could never meet a bound of one clk period.
 set_input_delay  {*}$register_outside -max 355 [get_ports rst_n]
 set_input_delay  {*}$register_outside -min 0   [get_ports rst_n]
 

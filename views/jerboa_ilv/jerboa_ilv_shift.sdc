@@ -35,8 +35,8 @@ set_timing_derate -late  1.05 -net_delay
 set sram_cells [get_lib_cells {*/fakeregfile_* */fakeram7_*}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late  1.10 -cell_delay $sram_cells
-set main_outside     [list -clock clk -reference_pin [get_pins {u_switch/tail_pipe[0][60]_reg/CLK}]]
-set register_outside [list -clock reg_clk -reference_pin [get_pins {u_register.u_bridge/request_wdata[19]_reg/CLK}]]
+set main_outside     [list -clock clk -reference_pin [get_pins {u_softbit_west/data_out[337]_reg/CLK}]]
+set register_outside [list -clock reg_clk -reference_pin [get_pins {u_register.u_bridge/reg_rdata[12]_reg/CLK}]]
 
 # --------------------------------------------------------------------------
 # clk ports
