@@ -12,70 +12,76 @@ uncertainty. Placement figures use ideal clocks and estimated wires. Hold is
 before hold repair unless the stage is a clock tree or later. Runs that
 decided something have a record in runs/records/.
 
-===  ===========  ===============  =======  ========  ========  =======  ========  =====  =========  =====================
-No.  Commit       Level, stage     WNS ps   TNS ps    Hold ps   Overfl.  DRC       Util.  Area um2   Record
-===  ===========  ===============  =======  ========  ========  =======  ========  =====  =========  =====================
-1    1af171a      quadrant, synth  n/a      n/a       n/a       n/a      n/a       n/a    4,948      first_synthesis.rst
-2    1af171a      quadrant, place  -0.4     -1.0      +8.3      n/a      n/a       56.3%  10,205     first_placement.rst
-3    1af171a      quadrant, CTS    -5.1     -10.7     +28.2     n/a      n/a       60.0%  11,034     first_placement.rst
-4    bc74f8e      top, place (1)   -32.0    -784      -8.4      0        n/a       n/a    n/a        first_placement.rst
-5    65b92ef      quadrant, place  -24.2    -24.2     +6.9      n/a      n/a       56.0%  10,352     frozen_placement.rst
-6    65b92ef      top, place       +8.5     0.0       -9.2      0        n/a       83.0%  80,671     frozen_placement.rst
-7    65b92ef      quadrant, CTS    -5.5     -22.5     +26.9     n/a      n/a       60.0%  11,039     quadrant_global_route.rst
-8    65b92ef      quadrant, GRT    n/a      n/a       n/a       7,290    not run   60.0%  11,039     quadrant_global_route.rst
-9    65b92ef      top, CTS (2)     -155.1   n/a       +14.0     n/a      n/a       n/a    n/a        top_clock_tree.rst
-10   65b92ef      quadrant, GRT    n/a      n/a       n/a       3,911    not run   56.0%  10,356     quadrant_global_route.rst
-11   65b92ef      quadrant, GRT    n/a      n/a       n/a       2,351    not run   56.0%  10,366     quadrant_global_route.rst
-12   65b92ef      quadrant, GRT    n/a      n/a       n/a       18       not run   51.0%  10,382     quadrant_global_route.rst
-13   54f8798      quadrant, place  -4.8     -6.5      +7.6      n/a      n/a       51.0%  10,383     quadrant_route.rst
-14   54f8798      quadrant, CTS    -8.2     -179.3    +11.1     n/a      n/a       55.0%  11,119     quadrant_route.rst
-15   54f8798      quadrant, GRT    -24.5    -161.5    +12.8     0        n/a       55.0%  11,145     quadrant_route.rst
-16   54f8798      quadrant, route  -10.3    -46.0     +8.0      0        1         55.0%  11,145     quadrant_route.rst
-17   037fab3      quadrant, final  -12.1    -17.1     +10.3     0        0         55.0%  11,154     signoff_first_pass.rst
-18   b93878c      top, GRT trial   n/a      n/a       n/a       24,388   not run   81.0%  89,069     signoff_first_pass.rst
-19   b93878c      top, GRT trial   n/a      n/a       n/a       573      not run   81.0%  89,052     signoff_first_pass.rst
-20   cb2a825      quadrant, final  -6.6     -11.6     +12.9     0        0         54.0%  11,014     signoff_first_pass.rst
-21   8bf6d39      top, place       -19.1    -28.8     +0.3      n/a      n/a       80.0%  88,441     signoff_first_pass.rst
-22   8bf6d39      top, CTS         +1.0     0.0       +11.3     n/a      n/a       81.0%  89,052     signoff_first_pass.rst
-23   01976d4      top, GRT         -12.5    -20.7     +1.3      0        n/a       81.0%  89,078     signoff_first_pass.rst
-24   01976d4      top, route       -32.8    -544.0    +10.9     0        0         81.0%  89,078     signoff_first_pass.rst
-25   cfd94e1      top, sign-off    -32.8    -506.7    +5.3      0        0         81.0%  89,078     signoff_first_pass.rst
-26   7e23477      quadrant, GRT    -72.8    n/a       +7.6      0        not run   57.0%  n/a        closure_pass.rst
-27   100bb87      quadrant, GRT    -30.5    -254.1    -10.9     0        not run   n/a    n/a        closure_pass.rst
-27   221e025      quadrant, route  -54.0    -939      -4.3      0        2         n/a    n/a        closure_pass.rst
-28   b68ffa5      top, GRT trial   -1.2     n/a       +10.8     0        not run   n/a    n/a        closure_pass.rst
-29   69cc44b      quadrant, CTS    -2.3     -12.9     +8.0      n/a      n/a       60.0%  10,294     closure_pass.rst
-29   69cc44b      quadrant, GRT    -5.6     -25.6     -40.0     0        not run   60.0%  n/a        closure_pass.rst
-29   e8b61d3      quadrant, final  -0.7     -0.7      +6.1      0        0         61.0%  10,343     closure_pass.rst
-30   69cc44b      top, GRT trial   -0.1     -0.2      -2.5      0        not run   79.0%  n/a        closure_pass.rst
-31   174eb66      quadrant, place  +11.5    0.0       -22.9     n/a      n/a       57.0%  9,695      closure_pass.rst
-31   174eb66      quadrant, CTS    +0.3     0.0       +8.1      n/a      n/a       60.0%  10,289     closure_pass.rst
-31   174eb66      quadrant, GRT    -16.9    -71.6     -37.0     0        not run   60.0%  10,303     closure_pass.rst
-31   174eb66      quadrant, final  -19.5    -151.0    +6.4      0        0         60.0%  n/a        closure_pass.rst
-32   174eb66      top, GRT         -9.0     -9.0      -4.2      0        not run   79.0%  75,755     closure_pass.rst
-32   174eb66      top, route       -17.5    -23.9     -1.8      0        0         79.0%  n/a        closure_pass.rst
-34   74a530c (1)  quadrant, final  -99.8    n/a       n/a       0        0         n/a    n/a        closure_pass.rst
-35   74a530c (1)  quadrant, final  -11.0    -41.6     +6.2      0        0         n/a    n/a        closure_pass.rst
-36   74a530c (1)  quadrant, final  -0.3     -0.5      +6.3      0        0         n/a    n/a        closure_pass.rst
-37   74a530c      quadrant, final  +0.4     0.0       +6.2      0        0         n/a    n/a        closure_pass.rst
-37   1b011c4      quadrant, sign-off +0.5   0.0       +6.2      0        0         60.6%  n/a        closure_pass.rst
-39   74a530c      top, CTS         +0.1     0.0       +15.0     n/a      n/a       79.0%  75,767     closure_pass.rst
-39   74a530c      top, GRT         -24.7    -30.4     -4.0      0        not run   79.0%  75,773     closure_pass.rst
-39   74a530c      top, route       -21.5    -34.1     +2.4      0        1         79.0%  n/a        closure_pass.rst
-39   74a530c      top, final       -7.5     -7.5      +14.4     0        237       79.0%  n/a        closure_pass.rst
-40   994f761 (1)  top, CTS         +0.1     0.0       +15.0     n/a      n/a       79.0%  75,767     closure_pass.rst
-40   994f761 (1)  top, GRT         -15.0    -16.8     -5.1      0        not run   79.0%  n/a        closure_pass.rst
-40   994f761 (1)  top, route       -28.0    -28.0     -8.8      0        0         79.0%  75,774     closure_pass.rst
-40   994f761 (1)  top, final       -0.3     -0.3      +4.0      0        0         79.0%  75,784     closure_pass.rst
-41   970dd67 (1)  top, final       +5.6     0.0       +3.8      0        0         79.0%  75,785     closure_pass.rst
-42   44991f0      quadrant, final  +0.4     0.0       +6.2      0        0         60.6%  10,341     closure_pass.rst
-42   44991f0      top, final       +5.6     0.0       +3.8      0        0         79.0%  75,785     closure_pass.rst
-43   8d98938      quadrant, final  +0.4     0.0       +6.2      0        0         60.6%  10,341     closure_pass.rst
-43   8d98938      top, GRT         -15.0    -16.8     -5.1      0        not run   79.0%  75,774     closure_pass.rst
-43   8d98938      top, final       +4.5     0.0       +3.5      0        0         79.0%  75,785     closure_pass.rst
-44   cef2637 (3)  quadrant, final  +6.5     0.0       +6.2      0        0         60.6%  10,341     closure_pass.rst
-44   6d07841      top, final       +4.8     0.0       +3.4      0        0         79.0%  75,820     closure_pass.rst
-===  ===========  ===============  =======  ========  ========  =======  ========  =====  =========  =====================
+===  ===========  ==================  =======  ========  ========  =======  ========  =====  =========  =====================
+No.  Commit       Level, stage        WNS ps   TNS ps    Hold ps   Overfl.  DRC       Util.  Area um2   Record
+===  ===========  ==================  =======  ========  ========  =======  ========  =====  =========  =====================
+1    1af171a      quadrant, synth     n/a      n/a       n/a       n/a      n/a       n/a    4,948      first_synthesis.rst
+2    1af171a      quadrant, place     -0.4     -1.0      +8.3      n/a      n/a       56.3%  10,205     first_placement.rst
+3    1af171a      quadrant, CTS       -5.1     -10.7     +28.2     n/a      n/a       60.0%  11,034     first_placement.rst
+4    bc74f8e      top, place (1)      -32.0    -784      -8.4      0        n/a       n/a    n/a        first_placement.rst
+5    65b92ef      quadrant, place     -24.2    -24.2     +6.9      n/a      n/a       56.0%  10,352     frozen_placement.rst
+6    65b92ef      top, place          +8.5     0.0       -9.2      0        n/a       83.0%  80,671     frozen_placement.rst
+7    65b92ef      quadrant, CTS       -5.5     -22.5     +26.9     n/a      n/a       60.0%  11,039     quadrant_global_route.rst
+8    65b92ef      quadrant, GRT       n/a      n/a       n/a       7,290    not run   60.0%  11,039     quadrant_global_route.rst
+9    65b92ef      top, CTS (2)        -155.1   n/a       +14.0     n/a      n/a       n/a    n/a        top_clock_tree.rst
+10   65b92ef      quadrant, GRT       n/a      n/a       n/a       3,911    not run   56.0%  10,356     quadrant_global_route.rst
+11   65b92ef      quadrant, GRT       n/a      n/a       n/a       2,351    not run   56.0%  10,366     quadrant_global_route.rst
+12   65b92ef      quadrant, GRT       n/a      n/a       n/a       18       not run   51.0%  10,382     quadrant_global_route.rst
+13   54f8798      quadrant, place     -4.8     -6.5      +7.6      n/a      n/a       51.0%  10,383     quadrant_route.rst
+14   54f8798      quadrant, CTS       -8.2     -179.3    +11.1     n/a      n/a       55.0%  11,119     quadrant_route.rst
+15   54f8798      quadrant, GRT       -24.5    -161.5    +12.8     0        n/a       55.0%  11,145     quadrant_route.rst
+16   54f8798      quadrant, route     -10.3    -46.0     +8.0      0        1         55.0%  11,145     quadrant_route.rst
+17   037fab3      quadrant, final     -12.1    -17.1     +10.3     0        0         55.0%  11,154     signoff_first_pass.rst
+18   b93878c      top, GRT trial      n/a      n/a       n/a       24,388   not run   81.0%  89,069     signoff_first_pass.rst
+19   b93878c      top, GRT trial      n/a      n/a       n/a       573      not run   81.0%  89,052     signoff_first_pass.rst
+20   cb2a825      quadrant, final     -6.6     -11.6     +12.9     0        0         54.0%  11,014     signoff_first_pass.rst
+21   8bf6d39      top, place          -19.1    -28.8     +0.3      n/a      n/a       80.0%  88,441     signoff_first_pass.rst
+22   8bf6d39      top, CTS            +1.0     0.0       +11.3     n/a      n/a       81.0%  89,052     signoff_first_pass.rst
+23   01976d4      top, GRT            -12.5    -20.7     +1.3      0        n/a       81.0%  89,078     signoff_first_pass.rst
+24   01976d4      top, route          -32.8    -544.0    +10.9     0        0         81.0%  89,078     signoff_first_pass.rst
+25   cfd94e1      top, sign-off       -32.8    -506.7    +5.3      0        0         81.0%  89,078     signoff_first_pass.rst
+26   7e23477      quadrant, GRT       -72.8    n/a       +7.6      0        not run   57.0%  n/a        closure_pass.rst
+27   100bb87      quadrant, GRT       -30.5    -254.1    -10.9     0        not run   n/a    n/a        closure_pass.rst
+27   221e025      quadrant, route     -54.0    -939      -4.3      0        2         n/a    n/a        closure_pass.rst
+28   b68ffa5      top, GRT trial      -1.2     n/a       +10.8     0        not run   n/a    n/a        closure_pass.rst
+29   69cc44b      quadrant, CTS       -2.3     -12.9     +8.0      n/a      n/a       60.0%  10,294     closure_pass.rst
+29   69cc44b      quadrant, GRT       -5.6     -25.6     -40.0     0        not run   60.0%  n/a        closure_pass.rst
+29   e8b61d3      quadrant, final     -0.7     -0.7      +6.1      0        0         61.0%  10,343     closure_pass.rst
+30   69cc44b      top, GRT trial      -0.1     -0.2      -2.5      0        not run   79.0%  n/a        closure_pass.rst
+31   174eb66      quadrant, place     +11.5    0.0       -22.9     n/a      n/a       57.0%  9,695      closure_pass.rst
+31   174eb66      quadrant, CTS       +0.3     0.0       +8.1      n/a      n/a       60.0%  10,289     closure_pass.rst
+31   174eb66      quadrant, GRT       -16.9    -71.6     -37.0     0        not run   60.0%  10,303     closure_pass.rst
+31   174eb66      quadrant, final     -19.5    -151.0    +6.4      0        0         60.0%  n/a        closure_pass.rst
+32   174eb66      top, GRT            -9.0     -9.0      -4.2      0        not run   79.0%  75,755     closure_pass.rst
+32   174eb66      top, route          -17.5    -23.9     -1.8      0        0         79.0%  n/a        closure_pass.rst
+34   74a530c (1)  quadrant, final     -99.8    n/a       n/a       0        0         n/a    n/a        closure_pass.rst
+35   74a530c (1)  quadrant, final     -11.0    -41.6     +6.2      0        0         n/a    n/a        closure_pass.rst
+36   74a530c (1)  quadrant, final     -0.3     -0.5      +6.3      0        0         n/a    n/a        closure_pass.rst
+37   74a530c      quadrant, final     +0.4     0.0       +6.2      0        0         n/a    n/a        closure_pass.rst
+37   1b011c4      quadrant, sign-off  +0.5     0.0       +6.2      0        0         60.6%  n/a        closure_pass.rst
+39   74a530c      top, CTS            +0.1     0.0       +15.0     n/a      n/a       79.0%  75,767     closure_pass.rst
+39   74a530c      top, GRT            -24.7    -30.4     -4.0      0        not run   79.0%  75,773     closure_pass.rst
+39   74a530c      top, route          -21.5    -34.1     +2.4      0        1         79.0%  n/a        closure_pass.rst
+39   74a530c      top, final          -7.5     -7.5      +14.4     0        237       79.0%  n/a        closure_pass.rst
+40   994f761 (1)  top, CTS            +0.1     0.0       +15.0     n/a      n/a       79.0%  75,767     closure_pass.rst
+40   994f761 (1)  top, GRT            -15.0    -16.8     -5.1      0        not run   79.0%  n/a        closure_pass.rst
+40   994f761 (1)  top, route          -28.0    -28.0     -8.8      0        0         79.0%  75,774     closure_pass.rst
+40   994f761 (1)  top, final          -0.3     -0.3      +4.0      0        0         79.0%  75,784     closure_pass.rst
+41   970dd67 (1)  top, final          +5.6     0.0       +3.8      0        0         79.0%  75,785     closure_pass.rst
+42   44991f0      quadrant, final     +0.4     0.0       +6.2      0        0         60.6%  10,341     closure_pass.rst
+42   44991f0      top, final          +5.6     0.0       +3.8      0        0         79.0%  75,785     closure_pass.rst
+43   8d98938      quadrant, final     +0.4     0.0       +6.2      0        0         60.6%  10,341     closure_pass.rst
+43   8d98938      top, GRT            -15.0    -16.8     -5.1      0        not run   79.0%  75,774     closure_pass.rst
+43   8d98938      top, final          +4.5     0.0       +3.5      0        0         79.0%  75,785     closure_pass.rst
+44   cef2637 (3)  quadrant, final     +6.5     0.0       +6.2      0        0         60.6%  10,341     closure_pass.rst
+44   6d07841      top, final          +4.8     0.0       +3.4      0        0         79.0%  75,820     closure_pass.rst
+67   d60990c      quadrant, final     +0.4     0.0       +6.2      0        0         60.6%  10,341     mends_1_0_1.rst
+67   326911d      quadrant, sign-off  +6.5     0.0       +6.2      0        0         60.6%  n/a        mends_1_0_1.rst
+68   4c13796      top, CTS            +0.4     0.0       +15.0     n/a      n/a       79.0%  75,792     mends_1_0_1.rst
+68   4c13796      top, GRT            -13.4    -17.0     -4.3      0        not run   79.0%  75,798     mends_1_0_1.rst
+68   4c13796      top, route          -10.1    -15.6     -3.2      0        2         79.0%  75,798     mends_1_0_1.rst
+68   350ee4f      top, final          +9.0     0.0       +3.3      0        0         79.0%  75,829     mends_1_0_1.rst
+===  ===========  ==================  =======  ========  ========  =======  ========  =====  =========  =====================
 
 (3) Run 44's quadrant is the layout of run 43, whose flow inputs the commit
 leaves unchanged, signed off with the budget set of constraints/signoff/
@@ -134,7 +140,7 @@ Runs 11 and 12 are trials with the replay column and the middle channel,
 three router iterations each, at 53% and 48%, from modified floorplan scripts
 in scratch trees; the floorplan of run 12 was committed at 54f8798 with the
 core width rounded up to whole sites. From run 14 on, hold is at FF, and runs
-16 and later are timed with parasitics extracted from the routed layout. Run 4
+16 and later are timed with paras     ics extracted from the routed layout. Run 4
 placed the top around a stand-in abstract of the quadrant. Run 8 is
 three router iterations only; the full global route did not converge within
 an hour. Run 10 is a trial with a channel through the SRAM array, three router
@@ -145,3 +151,11 @@ clock-tree database, so its figures are estimates; its hold is at SS (FF
 utilization counts the four quadrant blocks as macros over the die.
 Area is the design area that OpenROAD reports after the stage, macros
 included for the quadrant's cell rows only.
+
+(10) Runs 67 and 68 are release 1.0.1, release 1.0 with the mends of the
+step flag and the register port (runs/records/mends_1_0_1.rst), built at ten
+threads in one build folder that started empty: run 67 is ``make quadrant``
+at d60990c, whose quadrant inputs equal the release's, and its sign-off run;
+run 68 is the top, built by ``make -j2 signoff`` at 4c13796 and finished by
+``make`` at 350ee4f, whose last stage moves one cell to clear the two markers
+of the route row (flow report figures).
