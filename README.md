@@ -2,37 +2,40 @@
 
 Jerboa-ILV is the interleaver address and Benes permutation fabric of one decoder cluster in a 5G base-station decoder, built in ASAP7 for a 1.125 GHz clock. It joins 32 message banks to the 32 lanes of the decoder cores and moves one 16-bit word per lane per cycle in each direction, for LTE turbo, 802.16 CTC and channel deinterleave, NR LDPC and polar codes. The design is one hardened quadrant, `ilv_quadrant`, placed four times around a spine that holds the top level `jerboa_ilv`.
 
-![Final top level, run 44](runs/jerboa_ilv_eco.png)
+![Final top level, run 68](runs/jerboa_ilv_eco.png)
 
 ## Targets
 
-The targets of the requirements are listed below against the figures of
-runs 43 and 44. Run 43 rebuilt both levels with `make` at ten threads from
-an empty build folder, the top with the grid of commit 8d98938 (three more
-VSS straps over each quadrant), and repeated the quadrant of runs 37 and 42.
-Run 44 signed off run 43's quadrant layout again with the budget set by bus
-(constraints/signoff/, commit cef2637) and ended the top with its budget hold
-round (flow/budget_round.mk, commit 6d07841). The figures are those of the
-sign-off runs of run 44 (runs/ilv_quadrant_signoff.txt,
-runs/jerboa_ilv_signoff.txt) and of the project's own checks on them
-(runs/own_checks.txt); runs/index.rst names the commit and thread count of
-each run, and the records are in runs/records/closure_pass.rst. signoff/pending
-is empty.
+This is release 1.0.1: release 1.0 with the mends of four faults of its RTL
+(doc/release_1.0.1.rst, runs/records/mends_1_0_1.rst). With 16 recursion
+units a bank named in both slots of a step was not flagged and `FLAG_COUNT`
+counted slots, and the register port read the asynchronous assertion of both
+resets as data in flops of another reset domain and let a main reset clear
+its request word while the `clk` side could still read it. The targets of the
+requirements are listed below against the figures of runs 67 and 68, built at
+ten threads in a build folder that started empty. Run 67 is the quadrant,
+whose inputs are those of release 1.0 and whose flow reports equal release
+1.0's line by line but for their times. Run 68 is the top of the mended RTL,
+with a last stage that moves one cell to clear two route markers
+(flow/eco_moves.tcl). The figures are those of the sign-off runs
+(runs/ilv_quadrant_signoff.txt, runs/jerboa_ilv_signoff.txt) and of the
+project's own checks on them (runs/own_checks.txt). runs/index.rst names the
+commit of each run.
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| main clock `clk` at SS, 0.63 V, 100 C | 888 ps, 27 ps setup and 8 ps hold uncertainty | quadrant setup +6.5 ps with the budget set (+0.49 ps under the implementation constraints, run 43), hold +6.2 ps; top setup +4.8 ps at SS, hold +3.44 ps at FF (sign-off runs, both modes, all corners); flat across both levels setup +4.8 ps at SS, hold +6.2 ps at FF (`make check-flat-timing`) | 44 |
-| register port clock `reg_clk` | 250 MHz, asynchronous | the top's crossings pass | 44 |
-| port delays | lanes 355 ps, command and soft-bit bus 400 ps, register port 2.0 ns | in the SDC as specified | 44 |
-| quadrant port budgets | one set for all four placements, met on both sides (requirement 5) | 138 budgets by bus, mode and check (plan, section 7); each inside the range that both sides meet on every bit of every copy, least margin 3.8 ps (views/budgets/budgets.toml); flat timing finds no port path over its budget on either side, func and shift | 44 |
-| clock skew across both levels | 100 ps | 81.8 ps at SS and 72.5 ps at FF over the 26,602 `clk` registers of both levels (`make check-skew`, runs/own_checks.txt) | 44 |
+| main clock `clk` at SS, 0.63 V, 100 C | 888 ps, 27 ps setup and 8 ps hold uncertainty | quadrant setup +6.5 ps with the budget set, hold +6.2 ps (as in release 1.0); top setup +8.989 ps at SS, hold +3.337 ps at FF (sign-off run, both modes, all corners); flat across both levels setup +5.3 ps at SS, hold +5.1 ps at FF (`make check-flat-timing`) | 67, 68 |
+| register port clock `reg_clk` | 250 MHz, asynchronous | the top's crossings pass | 68 |
+| port delays | lanes 355 ps, command and soft-bit bus 400 ps, register port 2.0 ns | in the SDC as specified | 68 |
+| quadrant port budgets | one set for all four placements, met on both sides (requirement 5) | 138 budgets by bus, mode and check (plan, section 7); each inside the range that both sides meet but one, `reset_n`'s setup budget of 556 ps, which the quadrant side meets only up to 555.5 ps (views/budgets/budgets.toml); flat timing finds that path 0.5 ps over its budget at the two east quadrants and no other port path over its budget on either side, func and shift (signoff/pending) | 68 |
+| clock skew across both levels | 100 ps | 82.2 ps at SS and 75.8 ps at FF over the 26,605 `clk` registers of both levels (`make check-skew`, runs/own_checks.txt) | 68 |
 | SLVT share | at most 28% of cells | 0% (LVT only) | runs/cell_counts.txt |
-| static IR drop | 1.0% in the quadrant, 1.5% at the top | quadrant 0.56% (3.94 mV); top VDD 1.47% (10.3 mV), VSS 1.20% (8.37 mV), each at the middle of a quadrant's supply pins; both levels 2.03% on VDD and 1.66% on VSS against 2.5% (`make check-drop`, runs/drop_sum.txt) | 44 |
-| quadrant utilization | 53% at the start | 53% at the floorplan (die 142.29 x 123.93 um, 17,634 um2 against the goal of 18,600), 60.6% final | 31, 37 |
-| plain channels | at most 12 um | 6.75 um between the quadrants of a row, 6.0 to 6.04 um strips | 39 |
-| bank read to lane, lane to bank write | at most 6 cycles each | 6 and 6, asserted in every bench run | sign-off bench, run 37 |
-| size | about 155,000 cells and 79 SRAM macros (specification, section 10) | 155,353 cells (4 x 32,590 + 24,993) after synthesis with 16 recursion units, 79 macros | runs/cell_counts.txt |
-| half-iteration at K = 6,144, L = 32 | 384 cycles plus a fill of at most 64 | fill 44 (428 cycles start to start, 16 recursion units) | sign-off bench, run 37 |
+| static IR drop | 1.0% in the quadrant, 1.5% at the top | quadrant 0.56% (3.94 mV); top not measured on run 68 (`make check-drop` was not run on the top's sign-off report) (`make check-drop`, runs/drop_sum.txt) | 67, 68 |
+| quadrant utilization | 53% at the start | 53% at the floorplan (die 142.29 x 123.93 um, 17,634 um2 against the goal of 18,600), 60.6% final | 67 |
+| plain channels | at most 12 um | 6.75 um between the quadrants of a row, 6.0 to 6.04 um strips | 68 |
+| bank read to lane, lane to bank write | at most 6 cycles each | 6 and 6, asserted in every bench run | sign-off bench, run 68 |
+| size | about 155,000 cells and 79 SRAM macros (specification, section 10) | 155,433 cells (4 x 32,590 + 25,073) after synthesis with 16 recursion units, 79 macros | runs/cell_counts.txt |
+| half-iteration at K = 6,144, L = 32 | 384 cycles plus a fill of at most 64 | fill 44 (428 cycles start to start, 16 recursion units) | sign-off bench, run 68 |
 
 ## Build and test
 
@@ -42,6 +45,7 @@ is empty.
 | `make model` | runs the Murphi models (outside CI) |
 | `make model-check` | checks the reference model over every supported size of every mode |
 | `make -j2 signoff` | rebuilds both levels from a clean checkout and runs the sign-off and the own checks; with two jobs the quadrant's sign-off runs beside the top's flow (about 4.7 hours of flow as in run 43, the top's budget round, then about 1.5 hours of sign-off and checks) |
+| `make check-register-crossing` | the register port's bench of reset edges within a sampling window (part of `make own-checks`) |
 | `bash .ci/run` | the CI run of every landing |
 
 The project needs Yosys, OpenROAD with the ASAP7 platform of its flow scripts, Verilator, Icarus Verilog, KLayout, rumur (the Debian package) and the installed `signoff` command, which is the project's sign-off.
@@ -55,55 +59,36 @@ The project needs Yosys, OpenROAD with the ASAP7 platform of its flow scripts, V
 
 ## Status
 
-`ilv_quadrant` is signed off: run 43 rebuilt it from an empty build folder,
-and run 44 passed a whole run of the sign-off command on that layout with
-the budget set of constraints/signoff/ (SIGNOFF PASS, 30 passed,
-runs/ilv_quadrant_signoff.txt), setup +6.5 ps at SS and hold +6.2 ps at FF.
-The quadrant flow is built with the implementation constraints, whose port
-budgets that differ are each tighter on the quadrant's side, except the shift
-mode's minimum delays, whose hold repair ran on the functional mode's budgets
-(plan, section 7).
+Release 1.0.1 carries the mends of the step flag and of the register port's
+reset crossings, each with a test that failed before it: the sign-off bench's
+collide run (a bank named in both slots of every step, four lanes on one
+bank, and flagged passes after idle gaps of 0 to 7 cycles) and
+`make check-register-crossing`, a bench of the register port that lets one
+group of its flops resolve a reset edge late and delays each bit of the
+request word as a real crossing can. The sign-off configurations plant each
+fault again as a patch of tests/cases (item `faults`). Its verdicts are in doc/release_1.0.1.rst.
 
-`jerboa_ilv` is signed off: its sign-off run on run 44's final database gave
-SIGNOFF PASS, 31 passed (runs/jerboa_ilv_signoff.txt), with setup +4.8 ps at
-SS, hold +3.44 ps at FF, 307.03 mW, a clean route, a gate-level bench of 24
-of 24 items, and the static drop within 1.5% on both rails (VDD 1.47%, VSS
-1.20%). The top's VDD drop keeps 0.03 points of margin.
-
-The project's own checks ran on run 44 (runs/own_checks.txt) and pass: the
-scan shift, the reset simulation, the floorplan, utilization, channel, SLVT
-and pin checks, flat timing of both levels with the quadrant port budgets in
-both modes, the clock skew across both levels (81.8 ps at SS and 72.5 ps at
-FF against 100 ps), the hand-off SDC (within 1 ps of the sign-off runs) and
-the drop across both levels. Flat timing of run 43 had met setup and hold
-across the boundary but not the budgets: the quadrant side of the pass
-controls took up to 26.1 ps more than its 470 ps budget left it, and the
-spine outputs `scan_out` and `tag_bank` had no hold budget that both sides
-met. Run 44 sets the budgets by bus (430 ps on the pass controls, -6 ps of
-hold on the spine outputs) and pads the top's paths from the spine outputs to
-the hold budget in a last ECO round (runs/records/closure_pass.rst, section
-"Budget set by bus and the top's budget hold round").
-Each own check was seen to fail on a bad input (runs/own_checks_bad.txt,
-from an earlier build); the budget check of the shift mode, new in run 44,
-failed on run 43's top (runs/flat_timing_run43_top.txt). The testbench's reset and register-handshake checks fail on
-five deliberate RTL bugs from tests/cases, applied to scratch copies of the
-RTL (runs/bench_bad_inputs.txt).
+The quadrant is signed off: its sign-off run on run 67's layout gave SIGNOFF
+PASS (31 passed), setup +6.5 ps at SS and hold +6.2 ps at FF. The top is not:
+its sign-off run on run 68's layout gave SIGNOFF FAIL, 30 passed, with setup
++8.989 ps at SS, hold +3.337 ps at FF, 306.85 mW and every layout, timing and
+function item passed. Its item `faults` failed because the patch of the
+per-slot step flag no longer applied to the RTL after the phase mend (the
+patch is made against the present RTL at commit b8122ae, and the item was not
+run again before this was written), and its item `record` because the
+excepted endpoints moved from 1,371 to 1,293, beyond the 2% that
+runs/signoff.csv allows (the file was not renewed). The project's own checks
+pass but for flat timing, which finds the quadrant side of `reset_n`'s setup
+budget 0.5 ps short at the two east quadrants (signoff/pending); flat setup
+is +5.3 ps at SS and hold +5.1 ps at FF across both levels, and the clock
+skew is 82.2 ps at SS and 75.8 ps at FF. The hand-off SDC and drop checks
+were not run on the top's report. Release 1.0.1 is therefore not released,
+and `signoff run --release` has not been run (runs/own_checks.txt,
+runs/jerboa_ilv_signoff.txt).
 
 The mutant checks of both levels pass with survivors, argued in
-runs/records/mutant_survivors.rst. One of them (`reg_rdata` taking a
-response before `reg_ack`) has no test, since the interface specification
-defines `reg_rdata` only with `reg_ack`.
-
-The hand-off views are built by `make views` (part of `make`) into
-build/views/; the small ones (LEF, Liberty, SDC, budget set, pin orders)
-are committed under views/ by `make views-update`. The GDS, SPEF and
-netlists are built, not committed: the quadrant's GDS is 75.5 MB, its
-netlist 8.0 MB and each SPEF 77.6 MB (run 44); the top's are listed in
-the integration notes, section 1.
-
-Release 1.0 has not been made. signoff/pending is empty, but the release
-needs `make -j2 signoff` on a clean checkout, which rebuilds both levels
-(run 43 took 4.7 hours, and the top's budget round adds about 50 minutes)
-before the sign-off runs, and that run was not made; runs 43 and 44 were built in a
-build folder that kept run 43's databases. Section 10 of the integration
-notes lists what is open.
+runs/records/mutant_survivors.rst. The hand-off views are built by
+`make views` (part of `make`) into build/views/; the small ones (LEF,
+Liberty, SDC, budget set, pin orders) are committed under views/ by
+`make views-update`. The GDS, SPEF and netlists are built, not committed.
+Section 10 of the integration notes lists what is open.
