@@ -2,40 +2,35 @@
 
 Jerboa-ILV is the interleaver address and Benes permutation fabric of one decoder cluster in a 5G base-station decoder, built in ASAP7 for a 1.125 GHz clock. It joins 32 message banks to the 32 lanes of the decoder cores and moves one 16-bit word per lane per cycle in each direction, for LTE turbo, 802.16 CTC and channel deinterleave, NR LDPC and polar codes. The design is one hardened quadrant, `ilv_quadrant`, placed four times around a spine that holds the top level `jerboa_ilv`.
 
-![Final top level, run 44](runs/jerboa_ilv_eco.png)
+![Final top level of release 1.0.1, run 68](runs/release_1.0.1_jerboa_ilv.png)
 
 ## Targets
 
 The targets of the requirements are listed below against the figures of
-runs 43 and 44. Run 43 rebuilt both levels with `make` at ten threads from
-an empty build folder, the top with the grid of commit 8d98938 (three more
-VSS straps over each quadrant), and repeated the quadrant of runs 37 and 42.
-Run 44 signed off run 43's quadrant layout again with the budget set by bus
-(constraints/signoff/, commit cef2637) and ended the top with its budget hold
-round (flow/budget_round.mk, commit 6d07841). The figures are those of the
-sign-off runs of run 44 (runs/ilv_quadrant_signoff.txt,
-runs/jerboa_ilv_signoff.txt) and of the project's own checks on them
-(runs/own_checks.txt); runs/index.rst names the commit and thread count of
-each run, and the records are in runs/records/closure_pass.rst. signoff/pending
-is empty. Run 45, release 1.0 (doc/release.rst), rebuilt both levels with
-`make -j2 signoff` from a clean checkout of commit 21e93f5 and an empty build
-folder, and its sign-off runs, `--release` runs and own checks gave the same
-figures (runs/release_1.0.txt).
+release 1.0.1 (doc/release_1.0.1.rst), release 1.0 with the mends of four
+faults of its RTL (runs/records/mends_1_0_1.rst), laid out on the line that
+ends at commit 246f4c9, at ten threads in a build folder that started empty: the
+quadrant in run 67, whose inputs are those of release 1.0 and whose flow
+reports equal release 1.0's line by line but for their times, and the top in
+run 68. The figures are those of the release's sign-off runs and of the
+project's own checks on them (runs/release_1.0.1.txt). runs/index.rst names
+the commit of each run. Release 1.0 (doc/release.rst) is run 45, built from
+commit 21e93f5.
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| main clock `clk` at SS, 0.63 V, 100 C | 888 ps, 27 ps setup and 8 ps hold uncertainty | quadrant setup +6.5 ps with the budget set (+0.49 ps under the implementation constraints, run 43), hold +6.2 ps; top setup +4.8 ps at SS, hold +3.44 ps at FF (sign-off runs, both modes, all corners); flat across both levels setup +4.8 ps at SS, hold +6.2 ps at FF (`make check-flat-timing`) | 44 |
-| register port clock `reg_clk` | 250 MHz, asynchronous | the top's crossings pass | 44 |
-| port delays | lanes 355 ps, command and soft-bit bus 400 ps, register port 2.0 ns | in the SDC as specified | 44 |
-| quadrant port budgets | one set for all four placements, met on both sides (requirement 5) | 138 budgets by bus, mode and check (plan, section 7); each inside the range that both sides meet on every bit of every copy, least margin 3.8 ps (views/budgets/budgets.toml); flat timing finds no port path over its budget on either side, func and shift | 44 |
-| clock skew across both levels | 100 ps | 81.8 ps at SS and 72.5 ps at FF over the 26,602 `clk` registers of both levels (`make check-skew`, runs/own_checks.txt) | 44 |
+| main clock `clk` at SS, 0.63 V, 100 C | 888 ps, 27 ps setup and 8 ps hold uncertainty | quadrant setup +6.5 ps with the budget set, hold +6.2 ps (as in release 1.0); top setup +8.989 ps at SS, hold +3.337 ps at FF (sign-off run, both modes, all corners); flat across both levels setup +5.3 ps at SS, hold +5.1 ps at FF (`make check-flat-timing`) | 67, 68 |
+| register port clock `reg_clk` | 250 MHz, asynchronous | the top's crossings pass | 68 |
+| port delays | lanes 355 ps, command and soft-bit bus 400 ps, register port 2.0 ns | in the SDC as specified | 68 |
+| quadrant port budgets | one set for all four placements, met on both sides (requirement 5) | 138 budgets by bus, mode and check (plan, section 7); each inside the range that both sides meet but one, `reset_n`'s setup budget of 556 ps, which the quadrant side meets only up to 555.5 ps (views/budgets/budgets.toml); flat timing finds that path 0.5 ps over its budget at the two east quadrants and no other port path over its budget on either side, func and shift (signoff/pending) | 68 |
+| clock skew across both levels | 100 ps | 82.2 ps at SS and 75.8 ps at FF over the 26,605 `clk` registers of both levels (`make check-skew`, runs/own_checks.txt) | 68 |
 | SLVT share | at most 28% of cells | 0% (LVT only) | runs/cell_counts.txt |
-| static IR drop | 1.0% in the quadrant, 1.5% at the top | quadrant 0.56% (3.94 mV); top VDD 1.47% (10.3 mV), VSS 1.20% (8.37 mV), each at the middle of a quadrant's supply pins; both levels 2.03% on VDD and 1.66% on VSS against 2.5% (`make check-drop`, runs/drop_sum.txt) | 44 |
-| quadrant utilization | 53% at the start | 53% at the floorplan (die 142.29 x 123.93 um, 17,634 um2 against the goal of 18,600), 60.6% final | 31, 37 |
-| plain channels | at most 12 um | 6.75 um between the quadrants of a row, 6.0 to 6.04 um strips | 39 |
-| bank read to lane, lane to bank write | at most 6 cycles each | 6 and 6, asserted in every bench run | sign-off bench, run 37 |
-| size | about 155,000 cells and 79 SRAM macros (specification, section 10) | 155,353 cells (4 x 32,590 + 24,993) after synthesis with 16 recursion units, 79 macros | runs/cell_counts.txt |
-| half-iteration at K = 6,144, L = 32 | 384 cycles plus a fill of at most 64 | fill 44 (428 cycles start to start, 16 recursion units) | sign-off bench, run 37 |
+| static IR drop | 1.0% in the quadrant, 1.5% at the top | quadrant 0.56% (3.94 mV); top not measured on run 68 (`make check-drop` was not run on the top's sign-off report) (`make check-drop`, runs/drop_sum.txt) | 67, 68 |
+| quadrant utilization | 53% at the start | 53% at the floorplan (die 142.29 x 123.93 um, 17,634 um2 against the goal of 18,600), 60.6% final | 67 |
+| plain channels | at most 12 um | 6.75 um between the quadrants of a row, 6.0 to 6.04 um strips | 68 |
+| bank read to lane, lane to bank write | at most 6 cycles each | 6 and 6, asserted in every bench run | sign-off bench, run 68 |
+| size | about 155,000 cells and 79 SRAM macros (specification, section 10) | 155,433 cells (4 x 32,590 + 25,073) after synthesis with 16 recursion units, 79 macros | runs/cell_counts.txt |
+| half-iteration at K = 6,144, L = 32 | 384 cycles plus a fill of at most 64 | fill 44 (428 cycles start to start, 16 recursion units) | sign-off bench, run 68 |
 
 Release 1.1 lowers the power at the same function with clock gates. Its
 targets are listed below against the figures measured so far
@@ -50,16 +45,39 @@ signed off.
 | SRAM ports clocked through a gate on their own access | every port at both levels | 38 of 38 in the quadrant and 5 of 5 at the top, at synthesis (`make check-gating`, runs/gating_synth.txt) | 48 |
 | flops behind a clock gate | at least 70% of each level | 92.0% of 5,568 in the quadrant, 74.5% of 5,022 at the top, at synthesis | 48 |
 | latest `clk` arrival at a register or SRAM clock pin | at most 480 ps at SS, skew within 100 ps | 490.9 ps at SS at the top's tree step, from the trunk's 181.8 ps to the quadrant pins and the routed quadrant's insertion delay of 309.1 ps in its view (run 54), against 715 ps in release 1.0; missed, listed in signoff/pending; flat timing not run | 54 |
-| outputs equal to release 1.0 | every output at every edge of the bench's runs | equal in all twelve runs (`make check-port-trace`) | b089af9 |
+| outputs equal to release 1.0.1 | every output at every edge of the bench's runs | equal in all twelve runs (`make check-port-trace` against commit 4c13796, the RTL of release 1.0.1; against release 1.0 before the mends, b089af9) | d16249b (269 s) |
 
 ## Status
+
+Five faults of the RTL were mended after release 1.0 (runs/records/mends_1_0_1.rst).
+With 16 recursion units a bank named in both slots of a step was not
+flagged, `FLAG_COUNT` counted slots, the register port read the asynchronous
+assertion of both resets as data in flops of another reset domain, and a main
+reset cleared the register request word while the `clk` side could still read
+it. The fifth came with the clock gating of main's replay lines and shows only
+at 32 recursion units: the quadrant's address lines took the next pass's L.
+Release 1.0.1 (doc/release_1.0.1.rst) is release 1.0 with the mends of the
+four faults it has, laid out again (runs 67 and 68) on the line that ends at
+commit 246f4c9 (branch r101, merged into main's history without its
+files). Its quadrant passes the sign-off command; its top fails two items
+that are not about the layout (a fault patch made before the last mend, and
+the recorded figures), and its own checks pass but for one port budget of
+flat timing, 0.5 ps short (listed in that line's signoff/pending), so it is
+not released; the first table gives its figures. Main
+carries all five mends in the gated RTL, each with a test that failed before
+it: the sign-off bench's collide run (step flags), `make check-replay-32` (a
+bench of four quadrants at 32 recursion units) and `make check-register-crossing`
+(a bench of the register port that lets one group of flops resolve a reset
+edge late and delays each bit of the request word). The sign-off
+configurations plant each fault again as a patch of tests/cases. No gated
+layout carries the mends, so fault 3's mend has not been laid out.
 
 Main carries the work on release 1.1, the clock gating of every SRAM port
 and of most register groups (specification, sections 11.4 and 12.4). Its RTL
 passes the sign-off bench and coverage at both levels and the quadrant's
 mutant draws; the top's draw over all modules catches 25 of 30 against 26,
 which signoff/pending lists with its survivors. Every output of `jerboa_ilv`
-equals release 1.0's at every clock edge of the twelve bench runs. The gated
+equals release 1.0.1's at every clock edge of the twelve bench runs. The gated
 quadrant's tree is built on BUFx12f and keeps the double-spacing rule on its
 long clock nets only; the top's quadrant pins hang on a trunk drawn from the
 floorplan (flow/clock_trunk.tcl, specification, section 11.1). The gated
@@ -82,7 +100,7 @@ marker route stood at 5 markers after 54 of its 64 passes (the 18 before it lay 
 clean and, after its first ECO round on views of that quadrant, reads setup
 +6.3 ps at SS, hold +1.5 ps at FF and 297.05 mW (run 66). No gated layout is
 signed off, `make signoff` on main does not give a signed-off layout, and
-the figures of the first table are release 1.0's. signoff/pending lists what is open. Release 1.0 is built from commit
+the figures of the first table are release 1.0.1's. signoff/pending lists what is open. Release 1.0 is built from commit
 21e93f5. The rest of this section describes release 1.0.
 
 `ilv_quadrant` is signed off: run 43 rebuilt it from an empty build folder,
