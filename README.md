@@ -13,7 +13,7 @@ ends at commit 246f4c9, at ten threads in a build folder that started empty: the
 quadrant in run 67, whose inputs are those of release 1.0 and whose flow
 reports equal release 1.0's line by line but for their times, and the top in
 run 68. The figures are those of the release's sign-off runs and of the
-project's own checks on them (runs/release_1.0.1.txt). runs/index.rst names
+project's own checks on them (doc/release_1.0.1.rst). runs/index.rst names
 the commit of each run. Release 1.0 (doc/release.rst) is run 45, built from
 commit 21e93f5.
 
