@@ -342,7 +342,7 @@ pass controls (``pass_window``,        in     430 ps        -30 ps
 ``pass_order``, ``step_entry``,
 ``step_issue``)
 other spine inputs                     in     470 ps        -30 ps
-``reset_n``                            in     556 ps        -30 ps
+``reset_n``                            in     540 ps        -30 ps
 spine outputs                          out    580 ps        -6 ps
 every port, scan shift mode            both   4.3 ns        as above
 =====================================  =====  ============  ============
@@ -365,7 +365,10 @@ hold on both sides at once: the quadrant held ``scan_out[0]`` only to a
 budget of -9.8 ps, while the top needed data up to 19 ps later than -15 ps
 allowed. The top's last ECO round (flow/eco_budget_hold.tcl) now pads its
 paths from the spine outputs to the budget, since nothing else in the top's
-flow sees it.
+flow sees it. The reset's budget came down from 560 ps to 540 ps: the top of
+run 68 clocks the east quadrants 10 ps before the west ones, and its flat
+timing showed the quadrant side meeting no more than 555.5 ps at
+``u_quad_se``, while the top side needs 438.8 ps.
 
 An input budget is the latest arrival that the quadrant accepts, and an
 output budget the part of the cycle left to the top after the quadrant's

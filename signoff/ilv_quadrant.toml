@@ -42,7 +42,7 @@ load_ff   = 5.0
 [[timing.port]]
 name      = ["reset_n"]
 modes     = ["func"]
-input_ns  = [-0.030, 0.556]
+input_ns  = [-0.030, 0.540]
 output_ns = [-0.006, 0.580]
 driver    = "BUFx2_ASAP7_75t_L"
 load_ff   = 5.0
