@@ -57,7 +57,13 @@ set outside [list -clock clk -reference_pin [get_pins {wr_to_top[73]_reg/CLK}]]
 #   - the pass controls that reach every unit (pass_window, pass_mode,
 #     pass_start, pass_order, step_entry, step_issue): 470 to 430 ps, since
 #     the quadrant allows no more than 443.9 ps on pass_window[2] at SS;
-#   - reset_n: 560 to 556 ps, since the quadrant allows 560.2 ps;
+#   - reset_n: 560 to 540 ps. Run 43 gave the quadrant side 560.2 ps, but
+#     with the top of run 68 (clock 581.0 ps at the east quadrants, 590.8 ps
+#     at the west ones) the quadrant side meets no more than 555.5 ps at
+#     u_quad_se and the top side needs no less than 438.8 ps at u_quad_sw
+#     (views/budgets/budgets.toml). 540 ps leaves the quadrant 15 ps, more
+#     than the 4 to 6 ps by which flat timing has read a block's inner paths
+#     worse than the block alone;
 #   - spine outputs, setup: 600 to 580 ps, since the quadrant delivers
 #     row_collision[3] no earlier than a 593.5 ps budget allows;
 #   - spine outputs, hold: -15 to -6 ps, since the quadrant holds scan_out[0]
@@ -89,7 +95,7 @@ set_input_delay  {*}$outside -max 430 $pass_controls
 set_input_delay  {*}$outside -min -30 $pass_controls
 set_input_delay  {*}$outside -max 470 $spine_inputs
 set_input_delay  {*}$outside -min -30 $spine_inputs
-set_input_delay  {*}$outside -max 556 [get_ports reset_n]
+set_input_delay  {*}$outside -max 540 [get_ports reset_n]
 set_input_delay  {*}$outside -min -30 [get_ports reset_n]
 set_output_delay {*}$outside -max 580 $spine_outputs
 set_output_delay {*}$outside -min -6  $spine_outputs
