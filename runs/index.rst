@@ -140,7 +140,7 @@ Runs 11 and 12 are trials with the replay column and the middle channel,
 three router iterations each, at 53% and 48%, from modified floorplan scripts
 in scratch trees; the floorplan of run 12 was committed at 54f8798 with the
 core width rounded up to whole sites. From run 14 on, hold is at FF, and runs
-16 and later are timed with paras     ics extracted from the routed layout. Run 4
+16 and later are timed with parasitics extracted from the routed layout. Run 4
 placed the top around a stand-in abstract of the quadrant. Run 8 is
 three router iterations only; the full global route did not converge within
 an hour. Run 10 is a trial with a channel through the SRAM array, three router
