@@ -18,8 +18,10 @@ table. Run 43 rebuilt both levels from an empty build folder with ``make``:
 its quadrant repeats runs 37 and 42, and its top has three more VSS straps
 over each quadrant. Run 44 signed off run 43's quadrant layout again with the
 budget set of section 5.2, and added the top's budget hold round (section
-5.2) to run 43's top; both levels of run 44 are signed off. The hand-off
-views under ``views/``, the budget set and the pin files are those of run 44.
+5.2) to run 43's top; both levels of run 44 are signed off. On release
+1.0.1 the hand-off views under ``views/``, the budget set and the pin files
+are those of run 69: the quadrant of run 67, equal to run 44's, and the top of
+the mended RTL (runs 68 and 69).
 Tables that name an earlier run (the flat clock figures of section 4) were not
 measured again on run 44. A figure that names a run is that run's and changes
 when the level is built again.
@@ -340,61 +342,61 @@ views/budgets/budgets_ports.csv the same rows with both margins. The project's
 flat timing check (``make check-flat-timing``) fails on any port path of any
 copy over its budget on either side.
 
-The mean arrivals of run 44 (``make views`` on its final databases) are
+The mean arrivals of run 69 (``make views`` on its final databases) are
 listed below.
 
 ==================================  ========  ========
 Mean ``clk`` arrival                SS        FF
 ==================================  ========  ========
-registers of each quadrant          573.5 to  340.0 to
-                                    587.4 ps  352.8 ps
-registers of the top                558.7 ps  327.2 ps
+registers of each quadrant          581.0 to  348.7 to
+                                    590.8 ps  356.6 ps
+registers of the top                558.0 ps  326.8 ps
 ==================================  ========  ========
 
-The set of run 44 is listed below as scripts/budget_set.py writes it
+The set of run 69 is listed below as scripts/budget_set.py writes it
 (build/views/budgets/table.rst), each budget with the quadrant's and the
 top's margin in ps (quadrant/top). All 138 budgets lie inside their ranges;
-the least margin is 3.8 ps, on the quadrant's side of ``scan_out`` hold.
+the least margin is 3.6 ps, on the quadrant's side of ``scan_out`` hold.
 ``reset_n`` is held constant in the shift mode.
 
 ===============  ====  ===================  ==================  ======================  =================
 Bus              Dir.  func setup (ps)      func hold (ps)      shift setup (ps)        shift hold (ps)
 ===============  ====  ===================  ==================  ======================  =================
-lane_wr_data     inp   500 (+87.9/+71.5)    -30 (+5.5/+9.9)     4300 (+5399.9/+226.1)   -30 (+5.5/+10.5)
-lane_wr_valid    inp   500 (+121.6/+71.5)   -30 (+10.7/+9.7)    4300 (+5433.6/+226.1)   -30 (+10.7/+10.3)
-pass_base        inp   470 (+98.4/+98.5)    -30 (+34.9/+52.1)   4300 (+5380.4/+3928.5)  -30 (+34.9/+52.1)
-pass_dil_s       inp   470 (+36.6/+74.9)    -30 (+46.0/+69.6)   4300 (+5318.5/+3904.9)  -30 (+46.0/+69.6)
-pass_kind        inp   470 (+94.5/+156.7)   -30 (+34.2/+54.8)   4300 (+5376.5/+3986.7)  -30 (+34.2/+54.8)
-pass_lanes       inp   470 (+53.1/+135.0)   -30 (+45.6/+54.3)   4300 (+5335.1/+3965.0)  -30 (+45.6/+54.3)
-pass_latency     inp   470 (+123.3/+91.7)   -30 (+34.5/+54.7)   4300 (+5405.3/+3921.7)  -30 (+34.5/+54.7)
-pass_mode        inp   430 (+24.8/+83.6)    -30 (+24.5/+53.7)   4300 (+5266.8/+3953.6)  -30 (+24.5/+53.7)
-pass_order       inp   430 (+50.9/+107.8)   -30 (+41.6/+50.1)   4300 (+5292.9/+3977.8)  -30 (+41.6/+50.1)
-pass_rec_lane    inp   470 (+108.0/+106.1)  -30 (+45.0/+56.1)   4300 (+5390.0/+3936.1)  -30 (+45.0/+56.1)
-pass_rec_period  inp   470 (+92.3/+64.8)    -30 (+38.6/+50.1)   4300 (+5374.3/+3894.8)  -30 (+38.6/+50.1)
-pass_rec_start   inp   470 (+117.4/+50.7)   -30 (+32.8/+52.9)   4300 (+5399.4/+3880.7)  -30 (+32.8/+52.9)
-pass_rec_step    inp   470 (+106.7/+72.8)   -30 (+36.0/+55.4)   4300 (+5388.7/+3902.8)  -30 (+36.0/+55.4)
-pass_rec_step2   inp   470 (+110.0/+38.9)   -30 (+32.9/+56.0)   4300 (+5392.0/+3868.8)  -30 (+32.9/+56.0)
-pass_start       inp   430 (+47.2/+106.0)   -30 (+24.2/+60.8)   4300 (+5289.2/+3976.0)  -30 (+24.2/+60.8)
-pass_window      inp   430 (+13.8/+14.5)    -30 (+34.6/+62.7)   4300 (+5255.8/+3884.5)  -30 (+34.6/+62.7)
-rd_from_top      inp   470 (+75.1/+209.3)   -30 (+7.6/+26.1)    4300 (+5357.1/+4039.3)  -30 (+7.6/+26.1)
-reset_n          inp   556 (+4.2/+4.7)      -30 (+14.1/+116.2)  -                       -
-scan_in          inp   470 (+99.0/+163.7)   -30 (+21.7/+27.5)   4300 (+5381.0/+3993.7)  -30 (+21.7/+27.5)
-set_bank         inp   470 (+89.5/+221.9)   -30 (+18.5/+29.9)   4300 (+5371.5/+4051.9)  -30 (+18.5/+29.9)
-set_bank_active  inp   470 (+112.7/+240.6)  -30 (+15.2/+26.6)   4300 (+5394.7/+4070.6)  -30 (+15.2/+26.6)
-set_flag         inp   470 (+83.4/+136.6)   -30 (+38.2/+75.5)   4300 (+5365.4/+3966.7)  -30 (+38.2/+75.5)
-set_lane         inp   470 (+90.5/+227.8)   -30 (+16.5/+31.4)   4300 (+5372.5/+4057.8)  -30 (+16.5/+31.4)
-step_entry       inp   430 (+26.0/+144.5)   -30 (+74.7/+51.2)   4300 (+5268.0/+4014.5)  -30 (+74.7/+51.2)
-step_entry_data  inp   470 (+29.1/+10.1)    -30 (+59.5/+59.1)   4300 (+5311.1/+3840.2)  -30 (+59.5/+59.1)
-step_issue       inp   430 (+55.2/+74.4)    -30 (+64.9/+82.0)   4300 (+5297.2/+3944.4)  -30 (+64.9/+82.0)
-wr_from_top      inp   470 (+74.0/+217.3)   -30 (+9.5/+28.0)    4300 (+5356.0/+4047.3)  -30 (+9.5/+28.0)
-lane_rd_data     out   420 (+231.9/+41.0)   10 (+18.2/+23.3)    4300 (+5463.9/+262.6)   10 (+18.2/+27.9)
-lane_rd_valid    out   420 (+251.5/+45.1)   10 (+25.6/+23.3)    4300 (+5483.5/+266.6)   10 (+25.6/+28.0)
-rd_to_top        out   580 (+29.5/+26.6)    -6 (+7.5/+35.2)     4300 (+5421.5/+3746.7)  -6 (+7.5/+35.2)
-row_collision    out   580 (+14.0/+327.9)   -6 (+9.4/+7.7)      4300 (+5406.0/+4047.9)  -6 (+9.4/+7.7)
-scan_out         out   580 (+61.3/+444.5)   -6 (+3.8/+6.8)      4300 (+5453.3/+4164.5)  -6 (+3.8/+6.8)
-tag_bank         out   580 (+39.2/+391.9)   -6 (+10.6/+5.3)     4300 (+5431.2/+4111.9)  -6 (+10.6/+5.3)
-tag_valid        out   580 (+45.9/+416.9)   -6 (+7.4/+6.7)      4300 (+5437.9/+4136.9)  -6 (+7.4/+6.7)
-wr_to_top        out   580 (+41.4/+62.7)    -6 (+7.1/+36.6)     4300 (+5433.4/+3782.7)  -6 (+7.1/+36.6)
+lane_wr_data     inp   500 (+87.8/+74.3)    -30 (+5.2/+11.1)    4300 (+5399.8/+228.5)   -30 (+5.2/+11.8)
+lane_wr_valid    inp   500 (+121.4/+74.2)   -30 (+10.5/+11.1)   4300 (+5433.4/+228.4)   -30 (+10.5/+11.9)
+pass_base        inp   470 (+95.1/+98.1)    -30 (+35.3/+40.4)   4300 (+5377.1/+3928.1)  -30 (+35.3/+40.4)
+pass_dil_s       inp   470 (+59.3/+199.0)   -30 (+42.7/+50.0)   4300 (+5341.3/+4029.0)  -30 (+42.7/+50.0)
+pass_kind        inp   470 (+99.2/+193.0)   -30 (+34.5/+39.8)   4300 (+5381.2/+4023.0)  -30 (+34.5/+39.8)
+pass_lanes       inp   470 (+51.6/+154.0)   -30 (+40.2/+40.5)   4300 (+5333.6/+3984.0)  -30 (+40.2/+40.5)
+pass_latency     inp   470 (+127.9/+141.6)  -30 (+33.2/+36.6)   4300 (+5409.9/+3971.6)  -30 (+33.2/+36.6)
+pass_mode        inp   430 (+22.9/+127.8)   -30 (+22.5/+34.7)   4300 (+5265.0/+3997.8)  -30 (+22.5/+34.7)
+pass_order       inp   430 (+53.0/+140.7)   -30 (+41.2/+37.9)   4300 (+5295.0/+4010.7)  -30 (+41.2/+37.9)
+pass_rec_lane    inp   470 (+83.2/+118.7)   -30 (+37.8/+43.9)   4300 (+5365.2/+3948.7)  -30 (+37.8/+43.9)
+pass_rec_period  inp   470 (+84.4/+92.4)    -30 (+40.1/+37.3)   4300 (+5366.4/+3922.4)  -30 (+40.1/+37.3)
+pass_rec_start   inp   470 (+114.2/+68.1)   -30 (+32.3/+38.5)   4300 (+5396.2/+3898.1)  -30 (+32.3/+38.5)
+pass_rec_step    inp   470 (+107.7/+91.2)   -30 (+36.2/+40.1)   4300 (+5389.7/+3921.2)  -30 (+36.2/+40.1)
+pass_rec_step2   inp   470 (+110.7/+65.9)   -30 (+32.6/+40.8)   4300 (+5392.7/+3895.9)  -30 (+32.6/+40.8)
+pass_start       inp   430 (+45.6/+130.0)   -30 (+26.6/+51.2)   4300 (+5287.6/+4000.0)  -30 (+26.6/+51.2)
+pass_window      inp   430 (+35.9/+63.7)    -30 (+32.4/+42.7)   4300 (+5277.9/+3933.7)  -30 (+32.4/+42.7)
+rd_from_top      inp   470 (+85.5/+221.1)   -30 (+6.3/+21.6)    4300 (+5367.5/+4051.1)  -30 (+6.3/+21.6)
+reset_n          inp   540 (+15.5/+101.2)   -30 (+19.4/+139.4)  -                       -
+scan_in          inp   470 (+91.2/+198.1)   -30 (+21.2/+20.2)   4300 (+5373.2/+4028.2)  -30 (+21.2/+20.2)
+set_bank         inp   470 (+91.0/+250.5)   -30 (+19.1/+26.2)   4300 (+5373.0/+4080.5)  -30 (+19.1/+26.2)
+set_bank_active  inp   470 (+96.4/+217.8)   -30 (+13.6/+23.4)   4300 (+5378.4/+4047.8)  -30 (+13.6/+23.4)
+set_flag         inp   470 (+97.9/+136.6)   -30 (+40.2/+45.5)   4300 (+5379.9/+3966.6)  -30 (+40.2/+45.5)
+set_lane         inp   470 (+95.1/+251.9)   -30 (+13.4/+25.2)   4300 (+5377.1/+4081.9)  -30 (+13.4/+25.2)
+step_entry       inp   430 (+18.5/+112.7)   -30 (+76.6/+51.2)   4300 (+5260.5/+3982.7)  -30 (+76.6/+51.2)
+step_entry_data  inp   470 (+22.9/+46.3)    -30 (+68.9/+54.2)   4300 (+5304.9/+3876.3)  -30 (+68.9/+54.2)
+step_issue       inp   430 (+52.5/+114.9)   -30 (+68.8/+87.0)   4300 (+5294.5/+3984.9)  -30 (+68.8/+87.0)
+wr_from_top      inp   470 (+77.4/+199.5)   -30 (+9.0/+24.1)    4300 (+5359.4/+4029.5)  -30 (+9.0/+24.1)
+lane_rd_data     out   420 (+231.7/+42.3)   10 (+17.9/+26.8)    4300 (+5463.7/+264.2)   10 (+17.9/+31.3)
+lane_rd_valid    out   420 (+251.3/+46.5)   10 (+25.3/+27.0)    4300 (+5483.3/+268.6)   10 (+25.3/+31.5)
+rd_to_top        out   580 (+30.9/+16.9)    -6 (+4.7/+42.1)     4300 (+5422.9/+3736.9)  -6 (+4.7/+42.1)
+row_collision    out   580 (+45.1/+329.9)   -6 (+9.3/+15.0)     4300 (+5437.1/+4049.9)  -6 (+9.3/+15.0)
+scan_out         out   580 (+64.1/+456.6)   -6 (+3.6/+7.0)      4300 (+5456.1/+4176.6)  -6 (+3.6/+7.0)
+tag_bank         out   580 (+40.5/+382.1)   -6 (+9.8/+5.6)      4300 (+5432.5/+4102.1)  -6 (+9.8/+5.6)
+tag_valid        out   580 (+75.0/+400.5)   -6 (+8.0/+9.2)      4300 (+5467.0/+4120.5)  -6 (+8.0/+9.2)
+wr_to_top        out   580 (+35.8/+64.5)    -6 (+5.8/+47.5)     4300 (+5427.8/+3784.5)  -6 (+5.8/+47.5)
 ===============  ====  ===================  ==================  ======================  =================
 
 The top meets its side of the spine outputs' hold budget through its last ECO
