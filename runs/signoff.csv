@@ -18,7 +18,7 @@ jerboa_ilv,bench_recursion_units,16
 jerboa_ilv,cell_area_um2,4494.75
 jerboa_ilv,core_area_um2,95617
 jerboa_ilv,die_area_um2,95917.1
-jerboa_ilv,excepted_endpoints,1371
+jerboa_ilv,excepted_endpoints,1293
 jerboa_ilv,exceptions,15
 jerboa_ilv,halfiter_fill_cycles,44
 jerboa_ilv,hold_slack_ns,0.003435
