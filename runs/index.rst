@@ -81,6 +81,9 @@ No.  Commit       Level, stage        WNS ps   TNS ps    Hold ps   Overfl.  DRC 
 68   4c13796      top, GRT            -13.4    -17.0     -4.3      0        not run   79.0%  75,798     mends_1_0_1.rst
 68   4c13796      top, route          -10.1    -15.6     -3.2      0        2         79.0%  75,798     mends_1_0_1.rst
 68   350ee4f      top, final          +9.0     0.0       +3.3      0        0         79.0%  75,829     mends_1_0_1.rst
+67   7740ae4      quadrant, sign-off  +6.5     0.0       +6.2      0        0         60.6%  n/a        mends_1_0_1.rst
+69   b260750      top, final          +9.0     0.0       +3.3      0        0         79.0%  75,829     mends_1_0_1.rst
+69   bdfd675      top, sign-off       +9.0     0.0       +3.3      0        0         79.0%  n/a        mends_1_0_1.rst
 ===  ===========  ==================  =======  ========  ========  =======  ========  =====  =========  =====================
 
 (3) Run 44's quadrant is the layout of run 43, whose flow inputs the commit
@@ -158,4 +161,8 @@ threads in one build folder that started empty: run 67 is ``make quadrant``
 at d60990c, whose quadrant inputs equal the release's, and its sign-off run;
 run 68 is the top, built by ``make -j2 signoff`` at 4c13796 and finished by
 ``make`` at 350ee4f, whose last stage moves one cell to clear the two markers
-of the route row (flow report figures).
+of the route row (flow report figures). Run 69 is the top built again by
+``make THREADS=10`` at b260750 from its budget round, after the quadrant's
+sign-off SDC moved ``reset_n``'s setup budget from 556 to 540 ps; its flow
+reports equal run 68's but for their times. The sign-off rows at 7740ae4 and
+bdfd675 are the release runs (``signoff run --release``) of both levels.
