@@ -14,9 +14,10 @@ steps, the register port read the asynchronous assertion of ``rst_n`` and
 cleared the register request word while the ``clk`` side could still read
 it. The causes, mends and tests are in runs/records/mends_1_0_1.rst. Only the
 top's RTL changed, so the quadrant's netlist and layout are those of release
-1.0. The line is branch r101 of the repository. Its sign-off runs were made
-at commit ef1eef1 (the quadrant's at 326911d), and the commits after it add
-records only. The quadrant passes the sign-off command. The top's run failed two items that are not about the layout (section 2), and one own check misses (section 3), so the release has not been made: ``signoff run --release`` was not run.
+1.0. The line is branch r101 of the repository, and the release is tag
+release-1.0.1. Its release runs (``signoff run --release``) were made at
+commits 7740ae4 (quadrant) and bdfd675 (top); the commits after them add
+records only.
 
 1. Build
 ========
@@ -29,9 +30,13 @@ same file, and the flow reports that the quadrant's build writes under runs/
 equal release 1.0's line by line except for their ``Elapsed`` lines. Run 68
 built the top in the same folder, with ``make -j2 signoff`` at commit 4c13796
 up to the budget round and with ``make`` at commit 350ee4f, which adds the
-last stage of flow/eco_moves.tcl, from there. Later commits change the
-benches, the sign-off configurations, the committed views and the records
-only.
+last stage of flow/eco_moves.tcl, from there. Commit 6b88748 moved
+``reset_n``'s setup budget in the quadrant's sign-off SDC from 556 to 540 ps
+(section 3), and run 69 (``make`` at commit b260750) built the top again from
+its budget round, which reads that SDC: its flow reports and hand-off views
+equal run 68's but for their times. Later commits change the budget set and
+the records only. No ECO or metal-change script was set aside: every stage
+of the layout, the cell move included, is built by ``make``.
 
 =============================================  ======
 Step (2026-12-25, UTC)                         Ended
@@ -42,6 +47,8 @@ top after its first ECO round (7_1_final)      07:22
 top after the budget round                     07:53
 top after the cell move (moves.odb)            08:20
 top's final database and hand-off views        08:24
+run 69: budget round from 7_1_final            10:31
+run 69: cell move, final database, views       11:08
 =============================================  ======
 
 2. Sign-off record
@@ -52,36 +59,45 @@ The sign-off command is the project's sign-off (signoff 1.6d).
 ======================================  ================================================
 Run                                     Verdict
 ======================================  ================================================
-quadrant, commit 326911d (-j 4)         SIGNOFF PASS ilv_quadrant: 31 passed; not
-                                        applicable: frozen, antenna, levels
-top, commit ef1eef1 (-j 4)              SIGNOFF FAIL jerboa_ilv: 30 passed; failed:
-                                        faults, record; not applicable: frozen, antenna
-own checks, one by one on those runs    scan shift, reset simulation, register crossing,
-                                        targets, pins and clock skew pass; flat timing
-                                        fails on one budget (section 3); hand-off SDC
-                                        and drop not run on the top's report
+quadrant, commit 7740ae4 (-j 4,         SIGNOFF PASS ilv_quadrant: 31 passed; not
+``--release``)                          applicable: frozen, antenna, levels
+top, commit bdfd675 (-j 12,             SIGNOFF PASS jerboa_ilv: 32 passed; not
+``--release``)                          applicable: frozen, antenna
+own checks, ``make own-checks``         OWN CHECKS PASS: scan shift, reset
+                                        simulation, register crossing, flat
+                                        timing, clock skew, targets, hand-off
+                                        SDC and drop
 ======================================  ================================================
 
-The top's item ``faults`` failed because the patch of the per-slot step flag
-(tests/cases/fault_step_flag_per_slot.patch), made against the first mend,
-no longer applied to the RTL after the phase mend of commit 4c13796; commit
-b8122ae makes it against the present RTL. Its item ``record`` failed on the
-excepted endpoints, 1,293 against the 1,371 of runs/signoff.csv, which the
-sign-off command allows to move by 2%; the file was not renewed. The top's
-figures: setup +8.989 ps at SS, hold +3.337 ps at FF, 306.85 mW, 25,073
-cells at synthesis, 27,216 timed endpoints. Flat timing of both levels gives
-setup +5.3 ps at SS and hold +5.1 ps at FF, and the clock skew across both
-levels is 82.2 ps at SS and 75.8 ps at FF over 26,605 ``clk`` registers.
+The quadrant: setup +6.516 ps at SS, hold +6.212 ps at FF, 182.05 mW, 32,590
+cells at synthesis. The top: setup +8.989 ps at SS, hold +3.337 ps at FF, 306.85 mW, static drop 1.4686% on VDD and 1.1953% on VSS, 25,073 cells at synthesis and 145,484 over both levels, 27,216 timed endpoints. Flat timing of both levels gives
+setup +5.3 ps at SS and hold +5.1 ps at FF, every port path within its
+budget on both sides, and the clock skew across both levels is 82.2 ps at SS and 75.8 ps at FF over 26,605 ``clk`` registers; the static drop over both levels is 2.03% on VDD and 1.66% on VSS (runs/own_checks.txt on the release line, runs/release_1.0.1_own_checks.txt on main).
 
-3. Open items
+Before these runs, the top's first run at commit ef1eef1 failed its items
+``faults`` (a fault patch made before the phase mend no longer applied; made
+again at commit b8122ae) and ``record`` (the excepted endpoints moved from
+1,371 to 1,293; renewed at commit bdfd675 by a run of the exceptions check
+with ``--record``), and flat timing found ``reset_n``'s budget 0.5 ps short on
+the quadrant's side (section 3). A first release run of the top at bdfd675
+(-j 8) failed only its item ``levels``, because it started while the
+quadrant's release run had not yet written its report; it was run again once
+that run had ended.
+
+3. Changes to the hand-off
+==========================
+
+- ``reset_n``'s setup budget in the quadrant's sign-off and hand-off SDC is
+  540 ps, down from release 1.0's 556 ps. The top of the mended RTL clocks
+  the east quadrants 10 ps before the west ones (581.0 and 590.8 ps at SS),
+  and the quadrant side met only 555.5 ps; the top side needs 438.8 ps. All
+  138 budgets of the set lie inside their ranges (views/budgets/budgets.toml).
+- The register port's crossing entries describe the mended port, and the
+  ``rst_n`` constraint's comment with them; no constraint value changed.
+
+4. Open items
 =============
 
-- Flat timing of both levels finds the quadrant side of ``reset_n``'s setup
-  budget (556 ps) 0.5 ps short at ``u_quad_ne`` and ``u_quad_se``: the top's
-  clock reaches the east quadrants at 581.0 ps and the west ones at 590.8 ps
-  at SS. The top's budget round reads the quadrant's sign-off SDC, so a
-  budget of 555 ps needs the top rebuilt from that round. It is listed in
-  signoff/pending.
 - The register crossing bench runs its table-write case at a ``clk`` period
   of 2 ns, since at 888 ps no ``reg_clk`` edge falls in the ``clk`` cycle that
   starts an access.

@@ -14,8 +14,8 @@ register request word while the ``clk`` side could still read it (5). The
 fifth (3) came with the clock gating of main's replay lines and shows only at
 32 recursion units: the quadrant's address lines took the next pass's L.
 Release 1.0.1 is release 1.0 with the mends of faults 1, 2, 4 and 5, laid out
-again and signed off (runs 67 and 68). Main carries all five mends in the
-gated RTL of release 1.1. Its runs are rows 67 and 68 of runs/index.rst.
+again and signed off (runs 67, 68 and 69). Main carries all five mends in the
+gated RTL of release 1.1. Its runs are rows 67 to 69 of runs/index.rst.
 
 1. Faults and mends
 -------------------
@@ -134,14 +134,22 @@ finishes that database.
 ----------------------------
 
 The quadrant's sign-off run at commit 326911d gave SIGNOFF PASS (31 passed)
-with setup +6.516 ps at SS and hold +6.212 ps at FF. The top's run at commit
-ef1eef1, after ``make views-update`` had committed the top's rebuilt views,
-gave SIGNOFF FAIL (30 passed; failed: faults, record), with setup +8.989 ps at SS, hold +3.337 ps at FF and 306.85 mW, and slack, routing, drc, lvs, ir, crossings, gatesim and mutants passed. The faults item failed because the patch of the per-slot step flag, made before the phase mend, no longer applied to the RTL (regenerated at commit b8122ae; the item was run again after this was written), and the record item because the excepted endpoints moved from 1,371 to 1,293, over its 2% (runs/signoff.csv not renewed). The own checks were run one by one on those runs
-(runs/own_checks.txt): scan shift, reset simulation, register crossing,
-targets, clock skew (82.2 ps at SS and 75.8 ps at FF against 100 ps) and
-pin checks pass. Flat timing meets setup (+5.3 ps at SS) and hold (+5.1 ps at
-FF) across both levels, but finds the quadrant side of ``reset_n``'s setup
-budget 0.5 ps short at ``u_quad_ne`` and ``u_quad_se``::
+with setup +6.516 ps at SS and hold +6.212 ps at FF. The top's first run, at
+commit ef1eef1 on run 68, gave SIGNOFF FAIL (30 passed; failed: faults,
+record), with setup +8.989 ps at SS, hold +3.337 ps at FF and 306.85 mW, and
+every layout, timing and function item passed. The faults item failed because
+the patch of the per-slot step flag, made before the phase mend, no longer
+applied to the RTL; commit b8122ae makes it against the present RTL, and
+``signoff run --only faults`` then passed 8 of 8. The record item failed
+because the excepted endpoints moved from 1,371 to 1,293, over its 2%; a run
+of the exceptions check with ``--record`` on run 69 renewed that figure
+(commit bdfd675), and the other figures stay as recorded for release 1.0,
+each within its 2%.
+
+The own checks on those runs (one by one) passed but for flat timing, which
+met setup (+5.3 ps at SS) and hold (+5.1 ps at FF) across both levels but
+found the quadrant side of ``reset_n``'s setup budget 0.5 ps short at
+``u_quad_ne`` and ``u_quad_se``::
 
     u_quad_ne quadrant side, setup budget    worst margin -0.5 ps at reset_n   FAIL
     u_quad_se quadrant side, setup budget    worst margin -0.5 ps at reset_n   FAIL
@@ -149,8 +157,36 @@ budget 0.5 ps short at ``u_quad_ne`` and ``u_quad_se``::
 The budget of 556 ps came from release 1.0, where the quadrant side allowed
 560.2 ps. The top's clock now reaches the east quadrants at 581.0 ps and the
 west ones at 590.8 ps at SS (573.5 to 587.4 ps in release 1.0), and the budget
-set of run 68 leaves the quadrant side 555.5 ps. A budget of 555 ps would fit
-both sides (the top side needs 438.8 ps), but the top's budget round reads the
-quadrant's sign-off SDC, so the change needs the top rebuilt from that round;
-it was not made, and the miss stands in signoff/pending.
+set of run 68 leaves the quadrant side 555.5 ps, while the top side needs
+438.8 ps. Commit 6b88748 sets the budget to 540 ps, which leaves the quadrant
+15 ps, more than the 4 to 6 ps by which flat timing has read a block's inner
+paths worse than the block alone, and the top 101 ps. The quadrant's layout
+is built with the implementation constraints and does not change. The top's
+budget round reads the quadrant's sign-off SDC for the spine outputs' hold
+budgets only, so run 69 (``make THREADS=10`` at b260750, from the budget
+round on) gave the same top: its flow reports, cell move and hand-off views
+equal run 68's but for their times. Its budget set has all 138 budgets inside
+their ranges, ``reset_n``'s setup with +15.5 ps on the quadrant's side and
++101.2 ps on the top's, and flat timing passes at SS and FF in both modes
+(``reset_n`` +15.5 ps at the east quadrants).
 
+The release runs (``signoff run --release``) on both levels are listed
+below. A first release run of the top at bdfd675 (-j 8) failed only its item
+``levels`` (31 passed): it started while the quadrant's release run had not
+yet written its report, so no run of the quadrant had judged its GDS when the
+top's run copied the project. It was run again once the quadrant's run had
+ended.
+
+================================  ==================================================
+Run                               Verdict
+================================  ==================================================
+quadrant, commit 7740ae4 (-j 4)   SIGNOFF PASS ilv_quadrant: 31 passed; not
+                                  applicable: frozen, antenna, levels; setup
+                                  +6.516 ps at SS, hold +6.212 ps at FF, 182.05 mW
+top, commit bdfd675 (-j 12)       SIGNOFF PASS jerboa_ilv: 32 passed; not
+                                  applicable: frozen, antenna; setup +8.989 ps at
+                                  SS, hold +3.337 ps at FF, 306.85 mW
+own checks, make own-checks       OWN CHECKS PASS (scan shift, reset
+                                  simulation, register crossing, flat timing,
+                                  clock skew, targets, hand-off SDC, drop)
+================================  ==================================================

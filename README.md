@@ -2,35 +2,38 @@
 
 Jerboa-ILV is the interleaver address and Benes permutation fabric of one decoder cluster in a 5G base-station decoder, built in ASAP7 for a 1.125 GHz clock. It joins 32 message banks to the 32 lanes of the decoder cores and moves one 16-bit word per lane per cycle in each direction, for LTE turbo, 802.16 CTC and channel deinterleave, NR LDPC and polar codes. The design is one hardened quadrant, `ilv_quadrant`, placed four times around a spine that holds the top level `jerboa_ilv`.
 
-![Final top level of release 1.0.1, run 68](runs/release_1.0.1_jerboa_ilv.png)
+![Final top level of release 1.0.1, run 69](runs/release_1.0.1_jerboa_ilv.png)
 
 ## Targets
 
 The targets of the requirements are listed below against the figures of
-release 1.0.1 (doc/release_1.0.1.rst), release 1.0 with the mends of four
-faults of its RTL (runs/records/mends_1_0_1.rst), laid out on the line that
-ends at commit 246f4c9, at ten threads in a build folder that started empty: the
-quadrant in run 67, whose inputs are those of release 1.0 and whose flow
-reports equal release 1.0's line by line but for their times, and the top in
-run 68. The figures are those of the release's sign-off runs and of the
-project's own checks on them (doc/release_1.0.1.rst). runs/index.rst names
-the commit of each run. Release 1.0 (doc/release.rst) is run 45, built from
-commit 21e93f5.
+release 1.0.1 (doc/release_1.0.1.rst, tag release-1.0.1), release 1.0 with
+the mends of four faults of its RTL (runs/records/mends_1_0_1.rst), laid out
+on the line that ends at commit 92aa32d (branch r101), at ten threads in a
+build folder that started empty: the quadrant in run 67, whose inputs are
+those of release 1.0 and whose flow reports equal release 1.0's line by line
+but for their times, and the top in run 69. The figures are those of the
+release runs of the sign-off command on both levels and of the project's own
+checks on them (doc/release_1.0.1.rst; their logs are
+runs/release_1.0.1_ilv_quadrant_signoff.txt,
+runs/release_1.0.1_jerboa_ilv_signoff.txt and
+runs/release_1.0.1_own_checks.txt). runs/index.rst names the commit of
+each run. Release 1.0 (doc/release.rst) is run 45, built from commit 21e93f5.
 
 | Target | Value | Measured | Run |
 |---|---|---|---|
-| main clock `clk` at SS, 0.63 V, 100 C | 888 ps, 27 ps setup and 8 ps hold uncertainty | quadrant setup +6.5 ps with the budget set, hold +6.2 ps (as in release 1.0); top setup +8.989 ps at SS, hold +3.337 ps at FF (sign-off run, both modes, all corners); flat across both levels setup +5.3 ps at SS, hold +5.1 ps at FF (`make check-flat-timing`) | 67, 68 |
-| register port clock `reg_clk` | 250 MHz, asynchronous | the top's crossings pass | 68 |
-| port delays | lanes 355 ps, command and soft-bit bus 400 ps, register port 2.0 ns | in the SDC as specified | 68 |
-| quadrant port budgets | one set for all four placements, met on both sides (requirement 5) | 138 budgets by bus, mode and check (plan, section 7); each inside the range that both sides meet but one, `reset_n`'s setup budget of 556 ps, which the quadrant side meets only up to 555.5 ps (views/budgets/budgets.toml); flat timing finds that path 0.5 ps over its budget at the two east quadrants and no other port path over its budget on either side, func and shift (signoff/pending) | 68 |
-| clock skew across both levels | 100 ps | 82.2 ps at SS and 75.8 ps at FF over the 26,605 `clk` registers of both levels (`make check-skew`, runs/own_checks.txt) | 68 |
+| main clock `clk` at SS, 0.63 V, 100 C | 888 ps, 27 ps setup and 8 ps hold uncertainty | quadrant setup +6.516 ps with the budget set, hold +6.212 ps (as in release 1.0); top setup +8.989 ps at SS, hold +3.337 ps at FF (release run, both modes, all corners); flat across both levels setup +5.3 ps at SS, hold +5.1 ps at FF (`make check-flat-timing`) | 67, 69 |
+| register port clock `reg_clk` | 250 MHz, asynchronous | the top's crossings pass | 69 |
+| port delays | lanes 355 ps, command and soft-bit bus 400 ps, register port 2.0 ns | in the SDC as specified | 69 |
+| quadrant port budgets | one set for all four placements, met on both sides (requirement 5) | 138 budgets by bus, mode and check (plan, section 7), each inside the range that both sides meet (views/budgets/budgets.toml); the least margin 3.6 ps, on the quadrant's side of `scan_out` hold; flat timing finds no port path over its budget on either side, func and shift | 69 |
+| clock skew across both levels | 100 ps | 82.2 ps at SS and 75.8 ps at FF over the 26,605 `clk` registers of both levels (`make check-skew`, runs/release_1.0.1_own_checks.txt) | 69 |
 | SLVT share | at most 28% of cells | 0% (LVT only) | runs/cell_counts.txt |
-| static IR drop | 1.0% in the quadrant, 1.5% at the top | quadrant 0.56% (3.94 mV); top not measured on run 68 (`make check-drop` was not run on the top's sign-off report) (`make check-drop`, runs/drop_sum.txt) | 67, 68 |
+| static IR drop | 1.0% in the quadrant, 1.5% at the top | quadrant 0.56% (3.94 mV), top 1.4686% on VDD and 1.1953% on VSS (release run); both levels together 2.03% on VDD and 1.66% on VSS (`make check-drop`, runs/release_1.0.1_own_checks.txt) | 67, 69 |
 | quadrant utilization | 53% at the start | 53% at the floorplan (die 142.29 x 123.93 um, 17,634 um2 against the goal of 18,600), 60.6% final | 67 |
-| plain channels | at most 12 um | 6.75 um between the quadrants of a row, 6.0 to 6.04 um strips | 68 |
-| bank read to lane, lane to bank write | at most 6 cycles each | 6 and 6, asserted in every bench run | sign-off bench, run 68 |
+| plain channels | at most 12 um | 6.75 um between the quadrants of a row, 6.0 to 6.04 um strips | 69 |
+| bank read to lane, lane to bank write | at most 6 cycles each | 6 and 6, asserted in every bench run | sign-off bench, run 69 |
 | size | about 155,000 cells and 79 SRAM macros (specification, section 10) | 155,433 cells (4 x 32,590 + 25,073) after synthesis with 16 recursion units, 79 macros | runs/cell_counts.txt |
-| half-iteration at K = 6,144, L = 32 | 384 cycles plus a fill of at most 64 | fill 44 (428 cycles start to start, 16 recursion units) | sign-off bench, run 68 |
+| half-iteration at K = 6,144, L = 32 | 384 cycles plus a fill of at most 64 | fill 44 (428 cycles start to start, 16 recursion units) | sign-off bench, run 69 |
 
 Release 1.1 lowers the power at the same function with clock gates. Its
 targets are listed below against the figures measured so far
@@ -56,21 +59,26 @@ assertion of both resets as data in flops of another reset domain, and a main
 reset cleared the register request word while the `clk` side could still read
 it. The fifth came with the clock gating of main's replay lines and shows only
 at 32 recursion units: the quadrant's address lines took the next pass's L.
-Release 1.0.1 (doc/release_1.0.1.rst) is release 1.0 with the mends of the
-four faults it has, laid out again (runs 67 and 68) on the line that ends at
-commit 246f4c9 (branch r101, merged into main's history without its
-files). Its quadrant passes the sign-off command; its top fails two items
-that are not about the layout (a fault patch made before the last mend, and
-the recorded figures), and its own checks pass but for one port budget of
-flat timing, 0.5 ps short (listed in that line's signoff/pending), so it is
-not released; the first table gives its figures. Main
+Release 1.0.1 (doc/release_1.0.1.rst, tag release-1.0.1) is release 1.0
+with the mends of the four faults it has, laid out again (runs 67 and 69) on
+the line that ends at commit 92aa32d (branch r101, merged into main's history
+without its files). Both of its levels are signed off: the release runs of
+the sign-off command gave SIGNOFF PASS for the quadrant (31 passed, commit
+7740ae4) and the top (32 passed, commit bdfd675), and `make own-checks`
+passed on them; the first table gives its figures. Main
 carries all five mends in the gated RTL, each with a test that failed before
 it: the sign-off bench's collide run (step flags), `make check-replay-32` (a
 bench of four quadrants at 32 recursion units) and `make check-register-crossing`
 (a bench of the register port that lets one group of flops resolve a reset
 edge late and delays each bit of the request word). The sign-off
 configurations plant each fault again as a patch of tests/cases. No gated
-layout carries the mends, so fault 3's mend has not been laid out.
+layout carries the mends, so fault 3's mend has not been laid out. On main's
+RTL the faults items were run alone, without a layout (`signoff run --only
+faults -j 4`): the quadrant's passed 4 of 4 at commit 72818bb, once the patch
+of the replay line's mask had been made again for the gated delay line (the
+old one no longer applied), and the top's passed 7 of 8 at commit 72818bb;
+its eighth (`lane_pin_moved`) needs the top's routed database, which main
+does not build.
 
 Main carries the work on release 1.1, the clock gating of every SRAM port
 and of most register groups (specification, sections 11.4 and 12.4). Its RTL
