@@ -55,10 +55,12 @@ R5    Setting each switch by its own input's tag       moderate   Self-routing r
       flagged every step of a polar bit reversal.                 deciding in stages 0 to 3 and conflicts      ``test=modes`` (polar),
                                                                   checked in stages 4 to 8 (section 4.1).      ``test=collide``
 R6    ``rst_n`` alone for 2 ns with a register write   moderate   ``rst_n`` sets a flag in the ``reg_clk``     ``test=main_reset``,
-      in flight. The write is done unreported or                  domain asynchronously, and every access      ``test=reg_reset``,
-      acknowledged with an error although it took                 that meets it ends with ``reg_error``. The   ``test=softbit``,
-      effect. A blanket reset also dropped about                  soft-bit stations have no reset (interface   ``make model``
-      100 soft-bit words.                                         specification, section 6.4).
+      in flight. The write is done unreported or                  domain asynchronously, and an access that    ``test=reg_reset``,
+      acknowledged with an error although it took                 meets it ends with ``reg_error`` or, when    ``test=softbit``,
+      effect. A blanket reset also dropped about                  its reply was already crossing back, with    ``make model``,
+      100 soft-bit words.                                         that whole reply. The soft-bit stations      ``make
+                                                                  have no reset (interface specification,      check-register-crossing``
+                                                                  section 6.4).
 R7    A register write to the LDPC table during an     moderate   Such an access ends with ``reg_error`` and   ``test=registers``
       LDPC pass either waits indefinitely or makes                has no effect (interface specification,
       a step rotate by a stale shift.                             section 4.3).

@@ -455,8 +455,9 @@ Reset alone    Effect
                The main domain leaves reset at the second ``clk`` edge after ``rst_n``
                rises, and a command held from the first cycle after that is accepted at
                the fourth edge. A register access that meets the reset ends with
-               ``reg_ack`` and ``reg_error``; a table write that meets it must be
-               written again.
+               ``reg_ack`` and ``reg_error``, or with its whole reply when that reply
+               was already crossing back (interface specification, section 6.4); a
+               table write that meets it must be written again.
 ``reg_rst_n``  ``reg_ack`` and ``reg_error`` are low and no request is taken. The register
                side leaves reset at the second ``reg_clk`` edge after ``reg_rst_n``
                rises, and a request held from the first cycle after that is taken. The

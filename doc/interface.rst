@@ -423,7 +423,9 @@ queued or running
 ``reg_rst_n`` alone, in mid-traffic                   passes continue untouched; an access in flight
                                                       may or may not take effect and gets no
                                                       ``reg_ack``
-register access that meets ``rst_n``                  ends with ``reg_ack`` and ``reg_error``
+register access that meets ``rst_n``                  ends with ``reg_ack`` and ``reg_error``, or with
+                                                      its whole reply when that reply was already
+                                                      crossing back (section 6.4)
 ====================================================  ==================================================
 
 6.4 Resets

@@ -1006,8 +1006,12 @@ because the model fails without it.
 3. The register side's request level and acknowledge synchronizer belong to
    the main-reset flag, not to ``reg_rst_n``. A ``reg_rst_n`` lets the
    handshake in flight finish and drops its reply.
-4. The first ``reg_clk`` edge after ``rst_n`` falls clears the request level:
-   the access in flight ends with ``reg_error``.
+4. The first ``reg_clk`` edge after ``rst_n`` falls clears the request level.
+   The message model takes the flag at that edge, so there the access in
+   flight always ends with ``reg_error``. The RTL's port takes the flag
+   through ``main_sync`` (section 11.2), so it can also end the access with
+   its whole reply when that reply was already crossing back (interface
+   specification, section 6.4).
 5. The LDPC table lock is decided at the ``clk`` edge that performs the
    access, from the commands queued and running at that edge.
 6. A replay line takes the new L at the edge that writes its first entry of a
