@@ -1038,13 +1038,14 @@ still have taken effect. The counterexamples became testbench cases in
 unreset words of section 11.2 rest on the register crossing bench
 (``make check-register-crossing``), which holds the port to section 6.4 of the
 interface specification while one group of its flops resolves a reset edge
-late and each bit of the request word crosses with its own delay.
+late and each bit of the request word crosses with its own delay, and on the
+read sweep of ``test=main_reset`` in the testbench (section 13.2).
 
 13.2 Testbench
 --------------
 
-The self-checking testbench of ``jerboa_ilv`` is written from the specification
-by an engineer other than the RTL's author. It emulates the 32 decoder cores,
+The self-checking testbench of ``jerboa_ilv`` is written from the specification,
+not from the RTL. It emulates the 32 decoder cores,
 keeps every bank word in a scoreboard, and checks every lane word, valid and
 command output at the edge that section 6.2 of the interface specification
 gives. The quadrant is tested where it stands in the top. The RTL also asserts
@@ -1071,13 +1072,16 @@ Run                                     Covers
                                         named in both slots of a step, and four lanes on one bank
 ``test=main_reset,main_reset_traffic``  ``rst_n`` alone in mid-traffic, with a register access in
                                         flight, and a command and an access in the first cycle after
-                                        release, followed by ``main_reset_traffic``: with counters,
-                                        registers and table entries away from zero, ``rst_n`` alone
-                                        while two passes, lane words and a table write are in flight,
-                                        the outputs during the reset, a command held through it and
-                                        taken at the fourth edge, a request that fails at the second
-                                        ``reg_clk`` edge and one taken at the third, every register
-                                        cleared and the table kept
+                                        release, a read in flight at a main reset with ``rst_n``
+                                        falling in each ``reg_clk`` cycle of the read in turn (it ends
+                                        with ``reg_error`` or, at the first edge after the fall, with
+                                        its whole reply, and both outcomes must occur), followed by
+                                        ``main_reset_traffic``: with counters, registers and table
+                                        entries away from zero, ``rst_n`` alone while two passes, lane
+                                        words and a table write are in flight, the outputs during the
+                                        reset, a command held through it and taken at the fourth edge,
+                                        a request that fails at the second ``reg_clk`` edge and one
+                                        taken at the third, every register cleared and the table kept
 ``test=reg_reset,reg_reset_traffic``    ``reg_rst_n`` alone in mid-traffic, and an access in the first
                                         cycle after release, followed by ``reg_reset_traffic``: the same
                                         state, ``reg_rst_n`` alone while passes run and a table write is

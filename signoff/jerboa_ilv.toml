@@ -206,6 +206,16 @@ fails = "bench"
 patch = "tests/cases/fault_step_phase_free.patch"
 fails = "bench"
 
+# A read in flight at a main reset: its reply, when taken, is whole and
+# comes at the first reg_clk edge after rst_n falls (test=main_reset)
+[[fault]]
+patch = "tests/cases/fault_reply_word_at_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/fault_reply_after_reset.patch"
+fails = "bench"
+
 # The register port's resets within a sampling window, which only the
 # crossing bench of make check-register-crossing can show
 [[fault]]

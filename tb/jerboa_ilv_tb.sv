@@ -106,6 +106,8 @@ module jerboa_ilv_tb;
     int reg_main_release;
     bit main_fell;
     bit main_fell_clk;
+    int reg_edge_index;
+    int reg_fall_edge;
     bit main_pulse_seen;
 
     initial begin
@@ -139,13 +141,16 @@ module jerboa_ilv_tb;
             $display("main reset released before edge %0d", edge_count);
     end
 
+    // reg_fall_edge is the first reg_clk edge after rst_n falls
     always @(negedge rst_n) begin
         main_fell     = 1'b1;
         main_fell_clk = 1'b1;
+        reg_fall_edge = reg_edge_index + 1;
     end
 
     // A main reset pulse between two reg_clk edges still counts at the next one.
     always @(posedge reg_clk) begin
+        reg_edge_index++;
         if (!reg_rst_n)
             reg_release_count = 0;
         else if (reg_release_count < 1000000)
@@ -850,6 +855,9 @@ module jerboa_ilv_tb;
     logic [31:0]  reg_result_data;
     bit           reg_met_reset;
     bit           reg_unsure;
+    int           reg_result_edge;
+    int           reg_fall_replies;
+    int           reg_fall_errors;
     int           reg_wait_cycles;
     bit           reg_ack_last;
     bit           reg_checks_on;
@@ -874,6 +882,7 @@ module jerboa_ilv_tb;
         reg_result_acked = acked;
         reg_result_error = (reg_error === 1'b1);
         reg_result_data  = reg_rdata;
+        reg_result_edge  = reg_edge_index;
         reg_req          = 1'b0;
         reg_state        = REG_IDLE;
         reg_complete_id  = r.id;
@@ -903,9 +912,24 @@ module jerboa_ilv_tb;
         if (!acked)
             return;
 
+        // Interface specification, section 6.4: an access that meets a main
+        // reset ends with reg_error, except that a reply already crossing back
+        // when the flag is set is taken whole, at the first reg_clk edge after
+        // rst_n falls (reg_ack is seen here one negative edge after it).
         if (reg_met_reset) begin
-            if (reg_error !== 1'b1)
+            if (reg_error === 1'b1) begin
+                reg_fall_errors++;
+            end else if (reg_edge_index != reg_fall_edge) begin
                 fail($sformatf("register access to %03h met a main reset but ended without reg_error", r.address));
+            end else begin
+                reg_fall_replies++;
+                if (!r.write && r.check) begin
+                    expect_ack_rdata(r.expect_value);
+                    if (reg_rdata !== r.expect_value)
+                        fail($sformatf("register read of %03h ended with its reply at a main reset: expected %08h got %08h",
+                                       r.address, r.expect_value, reg_rdata));
+                end
+            end
             return;
         end
         if (reg_error !== r.expect_error) begin
@@ -1000,7 +1024,9 @@ module jerboa_ilv_tb;
             if (!reg_rst_n) begin
                 reg_finish(1'b0);
             end else begin
-                if (main_flag_set())
+                // A reg_ack raised at the edge before a fall ends the access
+                // before the reset.
+                if (main_flag_set() && !(reg_ack === 1'b1 && reg_fall_edge == reg_edge_index + 1))
                     reg_met_reset = 1'b1;
 
                 // A request first sampled at the edge that clears the flag may end either way.
@@ -1845,6 +1871,81 @@ module jerboa_ilv_tb;
         check_area(5, 1024, 0, 32, 1'b1);
         wait_idle();
         read_counters();
+        read_in_flight_at_main_reset();
+    endtask
+
+    // A read in flight at a main reset (interface specification, section
+    // 6.4), with the fabric idle. Edge 0 is the first reg_clk edge that
+    // samples the request. rst_n falls 0.5 ns after edge j - 1 or 0.5 ns
+    // before edge j, for j from 1 to one past the edge that raised reg_ack in
+    // an undisturbed read. A read that meets the reset must end with reg_ack
+    // and reg_error, or at the first edge after the fall with its whole reply
+    // (both checked in reg_finish); one that ends before the fall is checked
+    // as a plain read. Both outcomes of a read that meets the reset must
+    // occur.
+    task automatic read_in_flight_at_main_reset();
+        int          first;
+        int          start;
+        int          span;
+        int          id;
+        logic [31:0] value;
+        reg_fall_replies = 0;
+        reg_fall_errors  = 0;
+
+        // Edges from the first sample of an undisturbed read to its reg_ack
+        value = 32'h0004_0009;
+        reg_write_ok(ILV_ADDR_REC_START, value);
+        id = reg_request_id + 1;
+        fork
+            reg_read_expect(ILV_ADDR_REC_START, value);
+            begin
+                wait (reg_state == REG_WAIT && reg_current.id == id);
+                @(posedge reg_clk);
+                #(0.1);
+                first = reg_edge_index;
+            end
+        join
+        span = reg_result_edge - first;
+        $display("main_reset: undisturbed read acknowledged %0d reg_clk edges after its first sample", span);
+        if (span < 1 || span > 8) begin
+            fail($sformatf("bench: read acknowledged %0d edges after its first sample", span));
+            return;
+        end
+
+        for (int j = 1; j <= span + 1; j++) begin
+            for (int late = 0; late < 2; late++) begin
+                value = (32'h0001_0000 * (j + 1) | 32'(13 * (2 * j + late) + 1)) &
+                        register_mask(ILV_ADDR_REC_START);
+                reg_write_ok(ILV_ADDR_REC_START, value);
+                id = reg_request_id + 1;
+                fork
+                    reg_access(1'b0, ILV_ADDR_REC_START, '0, 1'b0, 1'b1, value);
+                    begin
+                        wait (reg_state == REG_WAIT && reg_current.id == id);
+                        @(posedge reg_clk);
+                        repeat (j - 1) @(posedge reg_clk);
+                        #(late ? REG_PERIOD_NS - 0.5 : 0.5);
+                        rst_n = 1'b0;
+                        #(0.1);
+                        start = reg_fall_edge - j;
+                    end
+                join
+                if (!reg_result_acked)
+                    fail($sformatf("main_reset: read with rst_n falling before edge %0d got no reg_ack", j));
+                $display("main_reset: rst_n falls %s edge %0d: reg_ack at edge %0d, reg_error %0d, reg_rdata %08h",
+                         late ? "0.5 ns before" : "0.5 ns after the edge before", j, reg_result_edge - start,
+                         reg_result_error, reg_result_data);
+                repeat (2) @(posedge reg_clk);
+                #(0.3);
+                rst_n = 1'b1;
+                repeat (3) @(posedge reg_clk);
+            end
+        end
+        if (reg_fall_replies == 0)
+            fail("main_reset: no read in flight at a main reset ended with its reply");
+        if (reg_fall_errors == 0)
+            fail("main_reset: no read in flight at a main reset ended with reg_error");
+        reg_read_expect(ILV_ADDR_REC_START, '0);
     endtask
 
     task automatic run_reg_reset();
