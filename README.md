@@ -78,7 +78,16 @@ faults -j 4`): the quadrant's passed 4 of 4 at commit 72818bb, once the patch
 of the replay line's mask had been made again for the gated delay line (the
 old one no longer applied), and the top's passed 7 of 8 at commit 72818bb;
 its eighth (`lane_pin_moved`) needs the top's routed database, which main
-does not build.
+does not build. Interface specification 6.4 lets a register access that
+meets a main reset end with its whole reply when that reply was already
+crossing back; the sign-off bench's run `test=main_reset` now sweeps the
+fall of `rst_n` across every `reg_clk` cycle of a read and accepts that
+reply only at the first `reg_clk` edge after the fall, and whole, and the
+top's configuration plants two faults of it. On the tree of commit 900a741,
+`signoff run --only lock,design,bench,coverage,mutants -j 7` passed the
+bench (16 of 16) and coverage, mutants as listed in signoff/pending, and
+`--only faults -j 7` passed 9 of 10, `lane_pin_moved` as above
+(runs/bench_reply_at_reset.txt).
 
 Main carries the work on release 1.1, the clock gating of every SRAM port
 and of most register groups (specification, sections 11.4 and 12.4). Its RTL
