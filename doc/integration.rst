@@ -511,14 +511,19 @@ runs/jerboa_ilv_signoff.txt), and the project's own checks pass on them,
 flat timing and the budget set included (runs/own_checks.txt). Release 1.0
 is run 45, which rebuilt both levels from a clean checkout of commit 21e93f5
 with the same figures and passed ``signoff run --release`` on both
-(the Jerboa-ILV release note). The project's pending list is empty. The items
-below are open.
+(the Jerboa-ILV release note). Release 1.0.1 (tag release-1.0.1, the
+Jerboa-ILV release 1.0.1 note) is release 1.0 with the mends of four faults
+of its RTL, laid out again in runs 67 and 69; its release runs gave SIGNOFF
+PASS on both levels and the project's own checks pass on them
+(runs/release_1.0.1_own_checks.txt). The pending list of release 1.0 was
+empty; main's (signoff/pending) lists the open items of release 1.1's RTL.
+The items below are open for the released layouts.
 
 =================================================  ===================================  ========
 Item                                               Figure                               Run
 =================================================  ===================================  ========
-top VDD drop                                       1.47% against 1.5%, 0.03 points      44, 45
-                                                   of margin
+top VDD drop                                       1.47% against 1.5%, 0.03 points      44, 45,
+                                                   of margin (1.4686% in run 69)        69
 budget hold round pads other paths                 282 of its 475 hold buffers sit on   45
                                                    scan-in paths that no quadrant
                                                    output reaches (runs/records/
@@ -536,7 +541,8 @@ SS, against 380 ps in release 1.0, and a quadrant's routed view gives an
 insertion delay of 196.3 to 309.1 ps, its minimum being that of its clock
 gates' clock pins (run 54). The top's power, the skew across both levels and
 the budget set of the new boundary are open. Until a gated layout is signed
-off, the views of this document and of views/ are those of release 1.0.
+off, the views of this document and of views/ are those of release 1.0;
+release 1.0.1's are committed on its tag.
 
 The timing, power and drop figures rest on the SRAMs' typical-only views and
 are estimates. The drop at the top rests on the bump plan of section 6.
