@@ -102,3 +102,12 @@ that run had ended.
   of 2 ns, since at 888 ps no ``reg_clk`` edge falls in the ``clk`` cycle that
   starts an access.
 - The open items of release 1.0 (doc/release.rst on main, section 4) stand.
+- Documents of the tag that main has since mended: the integration notes,
+  section 10, still list release 1.0 as not made; interface specification
+  6.3, integration notes section 7, the design review's R6 and specification
+  13.1 rule 4 give ``reg_error`` for every register access that meets a main
+  reset, where interface specification 6.4 (and the RTL) also allows the
+  access's whole reply when that reply was already crossing back. Main's
+  documents state both once, and its sign-off bench tests the reply
+  (``test=main_reset``); the release line's bench would fail such a reply,
+  which none of its runs produced.
