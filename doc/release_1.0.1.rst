@@ -110,4 +110,8 @@ that run had ended.
   access's whole reply when that reply was already crossing back. Main's
   documents state both once, and its sign-off bench tests the reply
   (``test=main_reset``); the release line's bench would fail such a reply,
-  which none of its runs produced.
+  which none of its runs produced. Main's bench of commit 900a741, built
+  with Verilator on a scratch copy of the release's RTL, passed all twelve
+  of its runs there, and the release's port gave the whole reply at the first
+  ``reg_clk`` edge after the fall and ``reg_error`` otherwise
+  (runs/bench_reply_at_reset.txt); this was not a sign-off run.
